@@ -27,8 +27,11 @@ export VARIANT THREADS
 
 SHELL := /bin/bash
 
-.PHONY: synth floorplan scan pdn place check-floorplan ci-place ci clean
-.PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3
+.DEFAULT_GOAL := all
+
+.PHONY: all synth floorplan scan pdn place cts route eco final views signoff check-floorplan ci-place ci clean
+.PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3 stage-3_4
+.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_3 stage-6_1 stage-6_2
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -114,21 +117,88 @@ pdn: stage-2_5
 stage-3_1: stage-2_5
 	$(call run_stage,3_1_global_place,flow/global_place.tcl,$(BUILD)/2_5_pdn.odb,,$(BUILD)/3_1_global_place.odb)
 
+# Chains are stitched on the global placement, so that detailed placement
+# legalises the lockup latch and repair_design buffers the chain wires.
 stage-3_2: stage-3_1
-	$(call run_stage,3_2_detail_place,flow/detail_place.tcl,$(BUILD)/3_1_global_place.odb,,$(BUILD)/3_2_detail_place.odb)
+	$(call run_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb,,$(BUILD)/3_2_scan_stitch.odb)
 
 stage-3_3: stage-3_2
-	$(call run_stage,3_3_timing,flow/report_timing.tcl,$(BUILD)/3_2_detail_place.odb,,$(LOGS)/3_3_timing.log)
+	$(call run_stage,3_3_detail_place,flow/detail_place.tcl,$(BUILD)/3_2_scan_stitch.odb,,$(BUILD)/3_3_detail_place.odb)
 
-place: stage-3_3
+stage-3_4: stage-3_3
+	$(call run_stage,3_4_timing,flow/report_timing.tcl,$(BUILD)/3_3_detail_place.odb,,$(LOGS)/3_4_timing.log)
+
+place: stage-3_4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+stage-4_1: stage-3_4
+	$(call run_stage,4_1_cts,flow/cts.tcl,$(BUILD)/3_3_detail_place.odb,flow/clock_report.tcl flow/extract.tcl,$(BUILD)/4_1_cts.odb)
+
+cts: stage-4_1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+stage-5_1: stage-4_1
+	$(call run_stage,5_1_grt,flow/global_route.tcl,$(BUILD)/4_1_cts.odb,,$(BUILD)/5_1_grt.odb)
+
+stage-5_2: stage-5_1
+	$(call run_stage,5_2_drt,flow/detail_route.tcl,$(BUILD)/5_1_grt.odb,,$(BUILD)/5_2_drt.odb)
+
+# Last setup and hold repair on the extracted wires of the routed design,
+# with an incremental route of the nets it touches (an ECO on the routed
+# database).
+stage-5_3: stage-5_2
+	$(call run_stage,5_3_route_repair,flow/route_repair.tcl,$(BUILD)/5_2_drt.odb,flow/extract.tcl,$(BUILD)/5_3_route_repair.odb)
+
+route: stage-5_2
+eco: stage-5_3
+
+# ----------------------------------------------------------------------------
+# Fill, final views and GDS
+# ----------------------------------------------------------------------------
+
+stage-6_1: stage-5_3
+	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_3_route_repair.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
+
+# Hand-off views: LEF abstract, netlist, SDC, and SPEF and a timing model for
+# each corner, one session a corner.
+VIEWS := $(BUILD)/views
+stage-6_2: stage-6_1
+	@mkdir -p $(VIEWS) $(LOGS) $(STAMPS)
+	@hash=$$(sha256sum flow/views.tcl flow/extract.tcl $(BUILD)/6_final.odb $(COMMON) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(VIEWS)/aqm.lef ] && [ "$$hash" = "$$(cat $(STAMPS)/6_2_views 2>/dev/null)" ]; then \
+	  echo "6_2_views: up to date"; \
+	else \
+	  rm -f $(STAMPS)/6_2_views $(VIEWS)/*; \
+	  for corner in slow typ fast; do \
+	    echo "6_2_views: $$corner"; \
+	    if ! IN_DB=$(BUILD)/6_final.odb CORNER=$$corner VIEW_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl \
+	         > $(LOGS)/6_2_views_$$corner.log 2>&1 || grep -q '^\[ERROR' $(LOGS)/6_2_views_$$corner.log \
+	         || [ ! -f $(VIEWS)/aqm_$$corner.lib ]; then \
+	      tail -n 20 $(LOGS)/6_2_views_$$corner.log; \
+	      echo "6_2_views: failed at $$corner"; exit 1; \
+	    fi; \
+	  done; \
+	  [ -f $(VIEWS)/aqm.lef ] || { echo "6_2_views: no LEF"; exit 1; }; \
+	  echo $$hash > $(STAMPS)/6_2_views; \
+	fi
+
+final: stage-6_1
+views: stage-6_2
+all: views
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: stage-3_2
+check-floorplan: stage-3_3
 	@mkdir -p $(REPORTS)
-	IN_DB=$(BUILD)/3_2_detail_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	IN_DB=$(BUILD)/3_3_detail_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 	  | tee $(REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
 
 # The placement stages themselves stop on a macro off the grid or
@@ -148,3 +218,71 @@ clean:
 
 ci:
 	THREADS=$(THREADS) flow/ci.sh
+
+# ----------------------------------------------------------------------------
+# Own checks: four-state simulation and scan shift
+# ----------------------------------------------------------------------------
+
+.PHONY: xcheck scan-sim
+
+xcheck: synth
+	tests/xcheck/run.sh rtl
+	tests/xcheck/run.sh netlist $(NETLIST)
+
+# Runs on the stitched database or final netlist that the flow has built.
+scan-sim:
+	VARIANT=$(VARIANT) tests/scan/run.sh
+
+# ----------------------------------------------------------------------------
+# Own check: clock insertion delay and skew at every corner
+# ----------------------------------------------------------------------------
+
+.PHONY: check-clock check-clock-bad
+
+# On the final database with extracted wires
+check-clock:
+	VARIANT=$(VARIANT) THREADS=$(THREADS) tests/clock/run.sh $(BUILD)/6_final.odb
+
+# The same check on a tree with one leaf made late, which must fail
+check-clock-bad:
+	@mkdir -p build/owncheck/clock-bad
+	IN_DB=$(BUILD)/4_1_cts.odb OUT_DB=build/owncheck/clock-bad/bad.odb $(OPENROAD) tests/clock/bad.tcl \
+	  > build/owncheck/clock-bad/bad.log 2>&1
+	@PARASITICS=placement OUT=build/owncheck/clock-bad/check THREADS=$(THREADS) \
+	  tests/clock/run.sh build/owncheck/clock-bad/bad.odb | tee build/owncheck/clock-bad/check.txt; \
+	if grep -q '^CLOCK CHECK FAIL: insertion delay or skew over the limits' build/owncheck/clock-bad/check.txt; then \
+	  echo "check-clock-bad: the check failed on the late leaf, as it must"; \
+	else \
+	  echo "check-clock-bad: the check did not fail for the late leaf"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Whole sign-off: both revisions to GDS, own checks and the signoff command
+# ----------------------------------------------------------------------------
+
+signoff:
+	THREADS=$(THREADS) flow/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Own check: the ceded revision keeps macros and pins of the base one
+# ----------------------------------------------------------------------------
+
+.PHONY: check-revision check-revision-bad
+
+check-revision:
+	$(MAKE) VARIANT=base THREADS=$(THREADS) place
+	$(MAKE) VARIANT=ceded THREADS=$(THREADS) place
+	tests/revision/run.sh
+
+# One east pin moved off its pitch, which the check must find
+check-revision-bad:
+	@mkdir -p build/owncheck/revision-bad
+	IN_DB=build/ceded/3_3_detail_place.odb OUT_DB=build/owncheck/revision-bad/ceded.odb \
+	  openroad -no_init -exit tests/revision/bad.tcl > build/owncheck/revision-bad/bad.log 2>&1
+	@OUT=build/owncheck/revision-bad tests/revision/run.sh build/base/3_3_detail_place.odb \
+	  build/owncheck/revision-bad/ceded.odb | tee build/owncheck/revision-bad/check.txt; \
+	if grep -q 'east pin egr_ready\[1\] moved by' build/owncheck/revision-bad/check.txt; then \
+	  echo "check-revision-bad: the check found the moved pin, as it must"; \
+	else \
+	  echo "check-revision-bad: the check did not find the moved pin"; exit 1; \
+	fi

@@ -23,10 +23,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test inputs
 # ----------------------------------------------------------------------------
 
-# scan_en and test_mode get no case analysis here, although both are 0 in
-# operation. The flow reads only this file, and left free they keep the scan
-# shift paths in its hold repair. Sign-off holds both at 0 in this mode by its
-# own case analysis.
+# test_mode is 0 in operation. It selects the reset synchroniser bypass, so
+# with it free the raw resets would reach every register here.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en gets no case analysis, although it is 0 in operation. The flow reads
+# only this file, and left free it keeps the scan shift paths in its hold
+# repair. Sign-off holds it at 0 in this mode by its own case analysis.
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

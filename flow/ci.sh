@@ -39,7 +39,7 @@ mkdir -p build/ci
 # Function: lock, design, bench and mutants
 # ----------------------------------------------------------------------------
 step function verdict build/ci/function.log signoff/aqm.toml \
-    --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+    --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
 # Flow through global placement of the base outline, with its checks
@@ -50,7 +50,7 @@ step place make ci-place VARIANT=base THREADS="$threads"
 # Early sign-off on the placed database
 # ----------------------------------------------------------------------------
 step early verdict build/ci/early.log signoff/aqm.toml \
-    --early build/base/3_2_detail_place.odb -j "$threads" --out build/signoff/ci-early
+    --early build/base/3_3_detail_place.odb -j "$threads" --out build/signoff/ci-early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -120,10 +120,11 @@ foreach row {A B C D} {
 # ----------------------------------------------------------------------------
 
 # Rows go from under the macros and from a halo beside their east and west
-# faces, which face the corridor or a die edge. The pin edges keep their rows
-# so that capture flops sit right at the pins. To the north and south the
-# macros are flush with the core, so no row is left there.
-cut_rows -halo_width_x $macro_halo -halo_width_y 0
+# faces, which face the corridor or a die edge. At the pin edges the rows stop
+# one row short of the macro, because the Metal1 rail of an abutting row
+# reaches 0.11 um into the macro and touches its own Metal1 there. The
+# capture flops still sit within a row of the pins.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_row_gap
 
 # The corridor and the west gap beside each macro row are the only routes
 # between the bands. Soft blockages keep the global placer from filling them

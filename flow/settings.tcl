@@ -53,6 +53,7 @@ set macro_pattern            {*%s*u_macro}
 set macro_count              16
 
 set macro_halo               20.0
+set macro_row_gap            1.0
 set west_gap                 40.0
 set corridor_width           250.0
 set east_clearance           20.0
@@ -123,6 +124,11 @@ set tie_ports                {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation           1.0
 set repair_slew_margin       20
 set repair_cap_margin        20
+
+# Routed wires longer than this come out well above their estimate, so the
+# repairs after the clock tree cut them by buffers. Placement does not, since
+# it would also buffer the clock input nets ahead of the trees.
+set repair_max_wire_length   400
 set repair_setup_margin      0.05
 set repair_tns_percent       100
 set detail_max_displacement  {500 100}
@@ -130,6 +136,81 @@ set detail_max_displacement  {500 100}
 # Picture of the placed design, kept under 300 kB
 set picture_width            800
 set picture_grid             30
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count         8
+set scan_core_clock          clk
+set scan_register_clock      reg_clk
+set scan_sync_first_stage    {*.stage1}
+set scan_lockup_master       sg13g2_dllrq_1
+set scan_tie_high            sg13g2_tiehi/L_HI
+set scan_out_buffer          sg13g2_buf_1
+
+# Lane counts tried for each strip, the shortest wire wins. The chain that
+# ends on the reg_clk flops takes an odd count, so it ends in the east.
+set scan_even_lanes          {2 4 6 8}
+set scan_odd_lanes           {1 3 5 7}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_clocks               {clk reg_clk}
+set cts_buffers              {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer          sg13g2_buf_16
+
+# Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds
+# at most 8 sinks.
+set cts_cluster_size         8
+set cts_cluster_diameter     60
+
+# Repeaters on the upper tree levels only every 500 um. At 100 um their own
+# delay took the insertion delay past 3 ns at the slow corner.
+set cts_buffer_distance      500
+
+# A flop stands in for each SRAM clock pin while the tree is built, so that
+# the SRAM is clocked with the flops around it.
+set cts_macro_clock_pins     {A_CLK B_CLK}
+set cts_stand_in             sg13g2_dfrbpq_1
+set cts_leaf_fanout          8
+
+# Trunks of placed buffers from each clock pin through the west gap into the
+# bands, with taps in columns and rows of each band
+set trunk_buffer             sg13g2_buf_16
+set trunk_segment            800
+set trunk_band_min_height    100
+set trunk_tap_width          400
+set trunk_tap_rows           2
+set trunk_tap_min_sinks      4
+
+# Early taps are held back by buffers in front of the tap buffer, until the
+# midpoints of their sink arrivals lie within the window of the latest one
+# at the slow corner. The window must exceed half a stage (0.075 ns), or a
+# tap can gain and lose the same stage in turn.
+set trunk_delay_buffer       sg13g2_buf_4
+set trunk_delay_step         0.13
+set trunk_balance_window     0.08
+set trunk_balance_rounds     6
+
+# Limits and plan for insertion delay and skew, every corner
+set cts_insertion_limit      3.0
+set cts_skew_limit           0.6
+
+# reg_clk is delayed at its root to the mean insertion delay of clk, in
+# steps of about one buffer delay at the slow corner
+set cts_balance_clock        reg_clk
+set cts_balance_reference    clk
+set cts_balance_cell         sg13g2_buf_4
+set cts_balance_step         0.08
+set cts_balance_limit        40
+
+set cts_corners              {slow fast}
+set cts_setup_margin         0.02
+set cts_hold_margin          0.03
+set cts_hold_buffer_percent  20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -142,8 +223,33 @@ set signal_layer_max         Metal5
 set allowed_signal_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
 set top_only_layer           TopMetal2
 
+# Global-route capacity taken off each layer. Metal2 is kept light because
+# crowding it slows detailed routing most.
+set grt_layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_iterations           50
+
+set antenna_diode            sg13g2_antennanp
+set antenna_iterations       5
+set antenna_ratio_margin     30
+
+set drt_end_iteration        64
+
+# The kit's extraction rules are nominal only. Sign-off takes the maximum and
+# minimum RC as the extracted capacitance times these factors.
+set rc_cap_factor            {slow 1.12 typ 1.0 fast 0.88}
+
+# Repair on the extracted wires, with margins for the difference between
+# this extraction and sign-off's.
+set eco_setup_margin         0.10
+set eco_hold_margin          0.05
+set eco_rounds               3
+
 # ----------------------------------------------------------------------------
-# Scan
+# Finish
 # ----------------------------------------------------------------------------
 
-set scan_chain_count         8
+# Plain fill only. The decap cells break M1.b on this kit.
+set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds                 $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map                $platform_dir/sg13g2.map
+set klayout_tech             $platform_dir/sg13g2.lyt

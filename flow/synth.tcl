@@ -28,6 +28,13 @@ proc env_or {name default} {
 # does, because the default ABC script gives about a third fewer cells, but
 # writes no netlist. Give it its own SYNTH_OUT.
 set out_dir   [env_or SYNTH_OUT build/synth]
+
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
 set threads   [env_or THREADS 8]
 set fwd_depth [env_or FWD_DEPTH ""]
 set trial     [env_or SYNTH_TRIAL 0]
@@ -125,6 +132,25 @@ delete t:\$print
 opt_clean -purge
 splitnets
 yosys rename -wire -move-to-cell t:\$*dff* t:\$*DFF*
+
+# A register that drives an output port would take the port's name
+# (deq_buf[3]), and a SPEF reader then takes the port net's nodes for pins of
+# that flop. Such flops get a _reg suffix.
+tee -q -o $out_dir/ports.txt select -list x:*
+tee -q -o $out_dir/flops.txt select -list t:\$*dff* t:\$*DFF*
+set ports {}
+foreach line [split [read_file $out_dir/ports.txt] "\n"] {
+  if {[regexp [format {^%s/(.+)$} $top] $line -> port]} {
+    lappend ports $port
+  }
+}
+yosys cd $top
+foreach line [split [read_file $out_dir/flops.txt] "\n"] {
+  if {[regexp [format {^%s/([^\[]+)(\[\d+\])?$} $top] $line -> stem bit] && $stem in $ports} {
+    yosys rename "\\$stem$bit" "\\${stem}_reg$bit"
+  }
+}
+yosys cd
 opt -purge
 
 # ----------------------------------------------------------------------------

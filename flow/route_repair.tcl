@@ -1,0 +1,200 @@
+# ============================================================================
+# route_repair.tcl: timing repair on extracted wires, ECO route
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings.tcl
+
+read_db $::env(IN_DB)
+read_kit $cts_corners
+set ::clock_tree_built 1
+read_constraints
+set_parasitics_estimate
+
+set block [ord::get_db_block]
+file mkdir $report_dir
+
+proc slack_table {file} {
+  global cts_corners
+  set out [open $file w]
+  puts $out [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $cts_corners {
+    puts $out [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
+                 [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+                 [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $out
+  puts [exec cat $file]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The routed nets that cross the corridor come out longer than any estimate
+# before routing, so the last repair works on the extracted wires.
+proc read_extracted {db} {
+  global cts_corners
+  set spef_dir [file rootname $::env(OUT_DB)]_spef
+  file mkdir $spef_dir
+  exec env IN_DB=$db SPEF_DIR=$spef_dir CORNERS=$cts_corners \
+    openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl \
+    > [file rootname $::env(OUT_DB)]_extract.log 2>@1
+  foreach corner $cts_corners {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+  file delete -force $spef_dir
+}
+
+# ----------------------------------------------------------------------------
+# ECO route
+# ----------------------------------------------------------------------------
+
+# The router can refuse an untouched net's old wire when it reads the routed
+# design (DRT-1010, a non-orthogonal wire, though the stored wire has none;
+# DRT-1231, a pin without access). Such a net loses its wire and the route is
+# started again.
+proc route_eco {options} {
+  global block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set failed [catch {tee -quiet -variable route_log [list detailed_route {*}$options]} message]
+    if {!$failed} {
+      puts -nonewline $route_log
+      return
+    }
+    # The refusals are reported here in the stage log without the error tag,
+    # because the stage fails on any error line that is left.
+    puts -nonewline [regsub -all -line {^\[ERROR (DRT-1010|DRT-1231)\]} $route_log {route_repair: router refused (\1):}]
+    set nets [regexp -all -inline -line {(?:DRT-1010|DRT-1231)\].* net (\S+)} "$route_log\n$message"]
+    set names {}
+    foreach {match name} $nets {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error "detailed_route stopped: $message"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route_repair: attempt $attempt stopped on [llength $names] nets, their wires removed: $names"
+  }
+  error "detailed_route stopped five times"
+}
+
+proc count_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $file
+  }
+  return $violations
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Nets that a repair creates or changes have no extracted parasitics until
+# they are routed, so the repair sees them too fast. Each round therefore
+# repairs on fresh extraction, routes the changes and extracts again.
+proc timing_met {} {
+  global cts_corners
+  foreach corner $cts_corners {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $report_dir/drt_violations_eco.rpt]
+set current $::env(IN_DB)
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_extracted $current
+  slack_table $report_dir/route_repair_round$round.txt
+  if {[timing_met]} {
+    break
+  }
+
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+
+  # Setup repair can merge loads past the fanout limit of 8, so slew,
+  # capacitance and fanout are repaired before and after it. Buffer removal
+  # crashes the resizer on read parasitics, so it is skipped.
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  global_connect
+  detailed_placement
+  check_placement -verbose
+
+  # Every net on a cell that is new, resized or moved loses its wires, so
+  # that the router connects it again.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    if {[info exists before($name)] && $before($name) eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  array unset before
+  puts "route_repair: round $round, [dict size $changed] nets to route again"
+
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco.rpt
+  route_eco $route_options
+
+  set antenna_rounds 0
+  while {[check_antennas -report_file $report_dir/antenna_eco.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    global_connect
+    route_eco $route_options
+    incr antenna_rounds
+  }
+
+  write_db $::env(OUT_DB)
+  set current $::env(OUT_DB)
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+if {$current ne $::env(OUT_DB)} {
+  write_db $::env(OUT_DB)
+}
+read_extracted $::env(OUT_DB)
+slack_table $report_dir/route_repair_after.txt
+
+set violations   [count_violations $report_dir/drt_violations_eco.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/antenna_eco.rpt]
+puts "route_repair: [expr {$round - 1}] rounds, DRT violations=$violations antenna_nets=$antenna_nets"
+if {$violations > 0 || $antenna_nets > 0} {
+  puts "\[ERROR\] $violations routing violations and $antenna_nets antenna nets left"
+}

@@ -1,0 +1,42 @@
+# ============================================================================
+# views.tcl: hand-off views of the final block, one corner
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings.tcl
+
+# One corner a session, so that each timing model holds only its own delays
+set corner $::env(CORNER)
+set views  $::env(VIEW_DIR)
+file mkdir $views
+
+read_db $::env(IN_DB)
+read_kit $corner
+set ::clock_tree_built 1
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+exec env IN_DB=$::env(IN_DB) SPEF_DIR=$views CORNERS=$corner \
+  openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl > $views/extract_$corner.log 2>@1
+file rename -force $views/$corner.spef $views/${top_module}_$corner.spef
+read_spef $views/${top_module}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Corner-free views
+# ----------------------------------------------------------------------------
+
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
+  write_verilog -remove_cells $fill_cells $views/$top_module.v
+  write_sdc -no_timestamp $views/${top_module}_func.sdc
+}
+puts "views: $corner written to $views"
