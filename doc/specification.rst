@@ -480,7 +480,10 @@ planned for 2.6 ns and 0.4 ns, as follows:
 - The 32 macro clock pins (``A_CLK`` and ``B_CLK`` of the 16 macros) are
   balanced with their capture flops, with no intended offset.
 - ``reg_clk`` has a small tree of its own at the east end of band S, under the
-  same limits.
+  same limits. A chain of buffers at its root delays it to the mean insertion
+  delay of ``clk``, because in scan shift both clocks come from the tester on
+  one waveform and the register-port data cross from ``reg_clk`` flops into
+  ``clk`` flops, which would otherwise miss hold by about 1 ns.
 
 The 0.4 ns between the planned and the allowed insertion delay covers the
 difference between this estimate and the built tree. The branches behind
@@ -854,9 +857,12 @@ measure: a scan shift simulation through every chain (which also checks that
 no macro is enabled during shift), a short four-state simulation in which no
 control output is unknown after reset, and the floorplan check, which holds
 the placed design to the utilisation, keep-outs, pin sides, macro orientation,
-routing layers and chain count of section 6 and section 8. The clock
-insertion delay and skew of section 5.5 are held to their limits from the
-figures of sign-off.
+routing layers and chain count of section 6 and section 8. Further scripts
+measure the clock insertion delay and skew of section 5.5 at every corner on
+the final database with extracted parasitics, and compare the placed ceded
+revision with the base one (macros, north, south and west pins in place, east
+pins moved in by the strip in the same order and spacing). Each of these
+scripts has been seen to fail on a deliberately damaged input.
 
 10. Size
 ========
@@ -884,3 +890,11 @@ window therefore moves the size most. A trial synthesis over ``FWD_DEPTH`` at
 4, 8 and 12 gave 29,323, 30,526 and 31,781 cells. A depth of 12 comes nearest
 to the planned count, but its entries past the fourth never change a merged
 value (section 4.1) and would be cells without a function, so the depth is 4.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 496c66d, the last commit that changed ``rtl/``.
+Both revisions are built from the netlist of that RTL. From the freeze on, an
+RTL change needs a reason from a report, a review finding or a failing test,
+and its commit names that reason.

@@ -46,7 +46,7 @@ global_route -congestion_iterations $grt_iterations \
 # placement estimate are now far too weak. Each repair is legalised and its
 # nets routed again incrementally.
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 global_route -start_incremental
 detailed_placement
@@ -66,7 +66,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_ove
 # electrical limits are repaired after it.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 global_route -start_incremental
 detailed_placement

@@ -117,7 +117,8 @@ proc timing_met {} {
   return 1
 }
 
-set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $report_dir/drt_violations_eco.rpt]
+set eco_report    $report_dir/drt_violations_eco.rpt
+set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
 set current $::env(IN_DB)
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_extracted $current
@@ -134,9 +135,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # capacitance and fanout are repaired before and after it. Buffer removal
   # crashes the resizer on read parasitics, so it is skipped.
   global_route -start_incremental
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   global_connect
   detailed_placement
@@ -170,6 +171,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco.rpt
   route_eco $route_options
 
+  # Nets that the router leaves with a violation lose their wires and are
+  # routed again alone
+  for {set ripup 0} {$ripup < $drt_ripup_rounds && [count_violations $eco_report] > 0} {incr ripup} {
+    set file [open $eco_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route_repair: [llength $names] nets with violations routed again"
+    route_eco $route_options
+  }
+
   set antenna_rounds 0
   while {[check_antennas -report_file $report_dir/antenna_eco.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
@@ -192,7 +209,7 @@ if {$current ne $::env(OUT_DB)} {
 read_extracted $::env(OUT_DB)
 slack_table $report_dir/route_repair_after.txt
 
-set violations   [count_violations $report_dir/drt_violations_eco.rpt]
+set violations   [count_violations $eco_report]
 set antenna_nets [check_antennas -report_file $report_dir/antenna_eco.rpt]
 puts "route_repair: [expr {$round - 1}] rounds, DRT violations=$violations antenna_nets=$antenna_nets"
 if {$violations > 0 || $antenna_nets > 0} {

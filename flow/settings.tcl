@@ -125,10 +125,6 @@ set tie_separation           1.0
 set repair_slew_margin       20
 set repair_cap_margin        20
 
-# Routed wires longer than this come out well above their estimate, so the
-# repairs after the clock tree cut them by buffers. Placement does not, since
-# it would also buffer the clock input nets ahead of the trees.
-set repair_max_wire_length   400
 set repair_setup_margin      0.05
 set repair_tns_percent       100
 set detail_max_displacement  {500 100}
@@ -233,6 +229,7 @@ set antenna_iterations       5
 set antenna_ratio_margin     30
 
 set drt_end_iteration        64
+set drt_ripup_rounds         3
 
 # The kit's extraction rules are nominal only. Sign-off takes the maximum and
 # minimum RC as the extracted capacitance times these factors.

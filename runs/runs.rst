@@ -19,6 +19,8 @@ R02    base, no setup repair, depth 8     placement   -1.030      -218.6     -0.
 R03    base, setup repair, depth 4        placement   +0.053      0.0        -0.382       0.099      ..      5,911,800 core
 R03    ceded, setup repair, depth 4       placement   +0.001      0.0        -0.395       ..         ..      5,552,200 core
 R04    bench, coverage and mutants        RTL         ..          ..         ..           ..         ..      ..
+R05    mutants after new directed tests   RTL         ..          ..         ..           ..         ..      ..
+R06    base, first route, stock tree      routed      -1.203      -200.1     -1.047       0          9,635   765,820 cells
 =====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
 
 Each run has a record in this folder whose name starts with its number.
