@@ -30,6 +30,22 @@ foreach {layer_name adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }
 
+# The rows stop short of each macro's north and south edge. A via that the
+# router dropped into that gap put its Metal4 into the macro's obstruction,
+# and 64 iterations did not clear it, so the gap is blocked on that layer.
+set gap [expr {round($macro_row_gap * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name $macro_gap_blocked_layers {
+    set layer [$tech findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------

@@ -224,6 +224,9 @@ set top_only_layer           TopMetal2
 set grt_layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_iterations           50
 
+# Routing layers blocked in the gap between the rows and the macros
+set macro_gap_blocked_layers {Metal4}
+
 set antenna_diode            sg13g2_antennanp
 set antenna_iterations       5
 set antenna_ratio_margin     30
