@@ -286,3 +286,36 @@ check-revision-bad:
 	else \
 	  echo "check-revision-bad: the check did not find the moved pin"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Own checks on damaged inputs, each of which must fail
+# ----------------------------------------------------------------------------
+
+.PHONY: xcheck-bad scan-sim-bad
+
+# buf_valid without its reset
+xcheck-bad:
+	@rm -rf build/owncheck/xcheck-bad && mkdir -p build/owncheck/xcheck-bad/rtl
+	cp rtl/* build/owncheck/xcheck-bad/rtl/
+	sed -i 's/^      buf_valid <= 1.b0;$$/      buf_valid <= buf_valid;/' build/owncheck/xcheck-bad/rtl/free_list.sv
+	@! cmp -s rtl/free_list.sv build/owncheck/xcheck-bad/rtl/free_list.sv || { echo "xcheck-bad: damage not applied"; exit 1; }
+	@if OUT=build/owncheck/xcheck-bad/out tests/xcheck/run.sh rtl build/owncheck/xcheck-bad/rtl \
+	    | tee build/owncheck/xcheck-bad/check.txt | grep -q '^XCHECK FAIL rtl:.*unknown'; then \
+	  echo "xcheck-bad: the check failed on buf_valid without reset, as it must"; \
+	else \
+	  cat build/owncheck/xcheck-bad/check.txt; echo "xcheck-bad: the check did not fail"; exit 1; \
+	fi
+
+# Two flops of chain 0 swapped in the chain list
+scan-sim-bad:
+	@mkdir -p build/owncheck/scan-bad
+	awk '$$1 == "0" && $$2 == "1" { a = $$3 } $$1 == "0" && $$2 == "2" { b = $$3 } { line[NR] = $$0 } \
+	  END { for (i = 1; i <= NR; i++) { $$0 = line[i]; \
+	    if ($$1 == "0" && $$2 == "1") { $$3 = b } else if ($$1 == "0" && $$2 == "2") { $$3 = a }; print } }' \
+	  $(BUILD)/reports/scan_chains.txt > build/owncheck/scan-bad/scan_chains.txt
+	@if OUT=build/owncheck/scan-bad/out VARIANT=$(VARIANT) tests/scan/run.sh $(BUILD)/3_2_scan_stitch.odb \
+	    build/owncheck/scan-bad/scan_chains.txt | tee build/owncheck/scan-bad/check.txt | grep -q '^SCAN FAIL'; then \
+	  echo "scan-sim-bad: the simulation failed on the swapped chain list, as it must"; \
+	else \
+	  echo "scan-sim-bad: the simulation did not fail"; exit 1; \
+	fi

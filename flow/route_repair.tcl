@@ -171,22 +171,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco.rpt
   route_eco $route_options
 
-  # Nets that the router leaves with a violation lose their wires and are
-  # routed again alone
-  for {set ripup 0} {$ripup < $drt_ripup_rounds && [count_violations $eco_report] > 0} {incr ripup} {
-    set file [open $eco_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-    close $file
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "route_repair: [llength $names] nets with violations routed again"
-    route_eco $route_options
-  }
-
   set antenna_rounds 0
   while {[check_antennas -report_file $report_dir/antenna_eco.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
@@ -213,5 +197,5 @@ set violations   [count_violations $eco_report]
 set antenna_nets [check_antennas -report_file $report_dir/antenna_eco.rpt]
 puts "route_repair: [expr {$round - 1}] rounds, DRT violations=$violations antenna_nets=$antenna_nets"
 if {$violations > 0 || $antenna_nets > 0} {
-  puts "\[ERROR\] $violations routing violations and $antenna_nets antenna nets left"
+  puts "\[WARNING\] $violations routing violations and $antenna_nets antenna nets left"
 }

@@ -232,7 +232,6 @@ set antenna_iterations       5
 set antenna_ratio_margin     30
 
 set drt_end_iteration        64
-set drt_ripup_rounds         3
 
 # The kit's extraction rules are nominal only. Sign-off takes the maximum and
 # minimum RC as the extracted capacitance times these factors.
@@ -242,7 +241,7 @@ set rc_cap_factor            {slow 1.12 typ 1.0 fast 0.88}
 # this extraction and sign-off's.
 set eco_setup_margin         0.10
 set eco_hold_margin          0.05
-set eco_rounds               3
+set eco_rounds               2
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -42,6 +42,12 @@ for variant in $variants; do
     step "clock-$variant" make VARIANT="$variant" THREADS="$threads" check-clock
 done
 
+# Each own check once more on a damaged input, which it must fail
+step xcheck-bad make xcheck-bad
+step revision-bad make check-revision-bad
+step scan-sim-bad make VARIANT=base scan-sim-bad
+step clock-bad make VARIANT=base THREADS="$threads" check-clock-bad
+
 # ----------------------------------------------------------------------------
 # Sign-off, every check
 # ----------------------------------------------------------------------------
