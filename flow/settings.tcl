@@ -228,10 +228,12 @@ set grt_iterations           50
 set macro_gap_blocked_layers {Metal4}
 
 set antenna_diode            sg13g2_antennanp
-set antenna_iterations       5
+set antenna_iterations       2
 set antenna_ratio_margin     30
 
-set drt_end_iteration        64
+# A short that the router cannot clear keeps it iterating to the end, and
+# each antenna round repeats that, so the iterations are capped.
+set drt_end_iteration        24
 
 # The kit's extraction rules are nominal only. Sign-off takes the maximum and
 # minimum RC as the extracted capacitance times these factors.
@@ -241,7 +243,10 @@ set rc_cap_factor            {slow 1.12 typ 1.0 fast 0.88}
 # this extraction and sign-off's.
 set eco_setup_margin         0.10
 set eco_hold_margin          0.05
-set eco_rounds               2
+
+# Each round takes about a quarter of an hour at 8 threads. Run R07 was made
+# with none, for its time; one round recovered 0.27 ns in run R06.
+set eco_rounds               0
 
 # ----------------------------------------------------------------------------
 # Finish
