@@ -37,9 +37,10 @@ in row D, and under 4% of the west gap.
 Sign-off
 ========
 
-Sign-off passed lock, design, size, bench (16 of 16), coverage, mutants,
-equiv, placement, antenna, grid, macros, routing, corners, clocks, sdc,
-constrained and exceptions. Its failures were these.
+Sign-off passed lock, design, size, bench (16 of 16), coverage, mutants
+(27 of 30), gatesim, equiv, rtl, placement, antenna, grid, macros, routing
+(0 router violations), corners, clocks, sdc, constrained and exceptions. Its
+failures were these.
 
 .. code-block:: text
 
@@ -58,6 +59,10 @@ constrained and exceptions. Its failures were these.
         a wire touches its inner Metal1 at (2063.28, 1776.71), ...
    fail unlisted/func: 5955 crossings with no [[crossing]] entry
    fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup
+   fail port_buffers: 108 ports meet logic with no buffer or pad between
+   fail rule/NW.d: 4388 of 'Min. NWell space to external N+Activ not inside
+        ThickGateOx = 0.31' at (2465.62, 1776.25) ...; also NW.b1 (2), pSD.c,
+        pSD.d and pSD.f (1326 each) and pSD.g (1267), 9,635 in all
 
 Causes and fixes
 ================
@@ -94,9 +99,17 @@ name (``deq_buf[3]``), and the SPEF reader took the port net's nodes
 parasitics and stopped the power analysis. Fix: such flops get a ``_reg``
 suffix in synthesis.
 
-LVS at the macro edges. The rows that abutted the pin edge of each R0 macro
-carried a Metal1 rail that reaches 0.11 um into the macro and touches its own
-Metal1. Fix: the rows stop 1 um short of every macro's north and south edge.
+LVS and DRC at the macro edges. The rows that abutted the pin edge of each R0
+macro carried a Metal1 rail that reaches 0.11 um into the macro and touches
+its own Metal1, and the cells in them broke the NWell and pSD spacing rules
+against the macro's own layers: every one of the 9,635 DRC markers lies
+within 1.2 um of the pin edge of row A or row C. Fix: the rows stop 1 um
+short of every macro's north and south edge, so the row next to each edge
+is removed.
+
+Port buffers. Sign-off wants a buffer between each switching port and the
+logic, and the flow inserts none, since every port goes straight to or from
+a flop. Not fixed yet.
 
 Crossings and the lockup latch. The configuration had no [[crossing]]
 entries and no [[allow]] entry for the lockup latch, and with ``test_mode``
@@ -111,7 +124,6 @@ touched. The stored wires had no such segment: extraction in the same session
 had changed the router's patches. Fix: extraction runs in a session of its
 own, and a refused net loses its wire and is routed again.
 
-Not checked in this run: DRC (the run was stopped before the deck ended),
-insertion delay and skew by the project's script on the final database, the
-scan shift simulation on the final netlist, and the ceded revision beyond
-global route.
+DRC took 2,725 s of the run. Not checked in this run: insertion delay and
+skew by the project's script on the final database, the scan shift
+simulation on the final netlist, and the ceded revision beyond global route.

@@ -8,7 +8,7 @@ Archway-AQM runs
 
 Every run that decided something is listed in the following table, with its
 record. Slack figures are at the slow corner with 5% derates and 0.26 ns
-setup uncertainty. Hold before a clock tree is with ideal clocks and is not
+setup uncertainty, from sign-off for routed runs (worst over both modes). Hold before a clock tree is with ideal clocks and is not
 judged. A dash means the stage did not reach the figure.
 
 =====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
@@ -21,6 +21,7 @@ R03    ceded, setup repair, depth 4       placement   +0.001      0.0        -0.
 R04    bench, coverage and mutants        RTL         ..          ..         ..           ..         ..      ..
 R05    mutants after new directed tests   RTL         ..          ..         ..           ..         ..      ..
 R06    base, first route, stock tree      routed      -1.203      -200.1     -1.047       0          9,635   765,820 cells
+R07    base, trunk tree, R06 fixes        routed      -2.537      -141.7     -0.236       0          0       765,746 cells
 =====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
 
 Each run has a record in this folder whose name starts with its number.
