@@ -13,7 +13,9 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 ## Status
 
 **Not signed off.** The RTL is frozen at commit 496c66d. The base revision is routed and has had the whole sign-off
-in both modes (run R07, SIGNOFF FAIL: every failed group failed only on rows of this pending list left from before routing, and slack and electrical stay open); every miss stands in signoff/pending with its figure. The ceded revision has its floorplan, placement and clock tree from the same netlist and flow.
+in both modes (run R07). Its verdict was SIGNOFF FAIL: each failed group failed only on pending rows left from
+before routing, which are removed now, and slack and electrical stayed open. Every miss stands in signoff/pending
+with its figure. The ceded revision has its floorplan, placement and clock tree from the same netlist and flow.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS and hand-off views for both
