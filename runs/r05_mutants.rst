@@ -53,3 +53,8 @@ testbench.
 Which of R04's six survivors are among the caught ones was not traced, since
 the RTL changed between the two draws (commit 496c66d) and the draw follows
 the source lines.
+
+One more weakness of the testbench is known by reasoning rather than by a
+mutant: the wrap of the 22-bit old-list round is never simulated, since it
+needs about 2^22 rounds. The runs ``collide`` and ``sparse`` cover the
+old-empty tag and the background pass over a few rounds only.
