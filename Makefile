@@ -17,7 +17,7 @@ STAMPS  := $(BUILD)/stamps
 NETLIST := build/synth/aqm.v
 AREA    := build/synth/area.txt
 SDC     := constraints/func.sdc
-COMMON  := flow/common.tcl flow/settings.tcl $(SDC)
+COMMON  := flow/common.tcl flow/rc_estimate.tcl flow/settings.tcl $(SDC)
 
 SYNTH_INPUTS := flow/synth.tcl design.json $(sort $(wildcard rtl/*.sv rtl/*.svh))
 

@@ -50,6 +50,7 @@ proc kit_lefs {} {
 # defined as STA corners named alike, so that repair sees both.
 # LEFs are skipped when a database is already loaded, since it holds them.
 proc read_kit {corners} {
+  set ::kit_corners $corners
   set db [ord::get_db]
   if {[llength [$db getTechs]] == 0} {
     foreach lef [kit_lefs] {
@@ -75,9 +76,35 @@ proc read_kit {corners} {
 # Parasitics estimate
 # ----------------------------------------------------------------------------
 
+# The kit platform's estimate (setRC.tcl) gives Metal5 less than half the
+# capacitance that the kit's extraction rules give it, and the long nets that
+# cross the macro rows run there; run R07 missed setup by 2.5 ns on such nets
+# once extracted. The estimate is fitted to the sign-off extraction instead
+# (flow/fit_rc.py, values in flow/rc_estimate.tcl, fitted at the slow corner)
+# and scaled to each corner by the capacitance factors of rc_cap_factor.
+source flow/rc_estimate.tcl
+
 proc set_parasitics_estimate {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global rc_fit_layers rc_fit_via rc_fit_signal rc_fit_clock rc_cap_factor
+  set reference [dict get $rc_cap_factor slow]
+  foreach corner $::kit_corners {
+    set scale [expr {[dict get $rc_cap_factor $corner] / $reference}]
+    set flag {}
+    if {[llength $::kit_corners] > 1} {
+      set flag [list -corner $corner]
+    }
+    dict for {layer rc} $rc_fit_layers {
+      lassign $rc r c
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}] {*}$flag
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -via $via -resistance $rc_fit_via {*}$flag
+    }
+    lassign $rc_fit_signal r c
+    set_wire_rc -signal -resistance $r -capacitance [expr {$c * $scale}] {*}$flag
+    lassign $rc_fit_clock r c
+    set_wire_rc -clock -resistance $r -capacitance [expr {$c * $scale}] {*}$flag
+  }
 }
 
 # ----------------------------------------------------------------------------
