@@ -20,6 +20,32 @@ foreach tie_port $tie_ports {
   repair_tie_fanout -separation $tie_separation $tie_port
 }
 
+# Every data port gets a buffer of its own, so that the block's input pin
+# capacitance and its output drive do not depend on the logic behind them.
+# buffer_ports leaves out the clock ports, whose trunks start with a buffer
+# at the pin, and inputs under case analysis (test_mode), which get one here.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk reg_clk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set name [$bterm getName]
+    set safe [regsub -all {[\[\]]} $name _]
+    puts "detail_place: port $name still meets logic, buffer inserted"
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name port_buffer_$safe -net_name port_net_$safe
+  }
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 

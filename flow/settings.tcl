@@ -122,6 +122,8 @@ set place_routability_target 1.2
 
 set tie_ports                {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation           1.0
+# Buffer inserted at a port that buffer_ports leaves out
+set port_buffer              sg13g2_buf_4
 set repair_slew_margin       20
 set repair_cap_margin        20
 
