@@ -31,7 +31,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth floorplan scan pdn place cts route eco final views signoff check-floorplan ci-place ci clean
 .PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3 stage-3_4
-.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_3 stage-6_1 stage-6_2
+.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_3 stage-5_4 stage-6_1 stage-6_2
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -152,18 +152,25 @@ stage-5_2: stage-5_1
 # Last setup and hold repair on the extracted wires of the routed design,
 # with an incremental route of the nets it touches (an ECO on the routed
 # database).
+stage-5_3: export MODE := func
 stage-5_3: stage-5_2
 	$(call run_stage,5_3_route_repair,flow/route_repair.tcl,$(BUILD)/5_2_drt.odb,flow/extract.tcl,$(BUILD)/5_3_route_repair.odb)
 
+# The same repair in scan shift mode, hold only: there the paths between clk
+# and reg_clk are timed on one waveform, which the func constraints leave out.
+stage-5_4: export MODE := shift
+stage-5_4: stage-5_3
+	$(call run_stage,5_4_shift_repair,flow/route_repair.tcl,$(BUILD)/5_3_route_repair.odb,flow/extract.tcl constraints/shift.sdc,$(BUILD)/5_4_shift_repair.odb)
+
 route: stage-5_2
-eco: stage-5_3
+eco: stage-5_4
 
 # ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 
-stage-6_1: stage-5_3
-	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_3_route_repair.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
+stage-6_1: stage-5_4
+	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_4_shift_repair.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
 
 # Hand-off views: LEF abstract, netlist, SDC, and SPEF and a timing model for
 # each corner, one session a corner.

@@ -5,10 +5,24 @@
 source flow/common.tcl
 source flow/settings.tcl
 
+# The stage runs once per mode. In func mode a round repairs slew,
+# capacitance, setup and hold; in shift mode, whose paths cross between the
+# clocks on one tester waveform, it repairs hold only (the shift period of
+# 40 ns leaves setup far from binding). The flow's other stages read only the
+# func constraints.
+set mode func
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+  set mode $::env(MODE)
+}
+if {$mode ni {func shift}} {
+  puts "\[ERROR\] route_repair: unknown mode '$mode'"
+  exit 1
+}
+
 read_db $::env(IN_DB)
 read_kit $cts_corners
 set ::clock_tree_built 1
-read_constraints
+read_constraints constraints/$mode.sdc
 set_parasitics_estimate
 
 set block [ord::get_db_block]
@@ -108,11 +122,17 @@ proc count_violations {report} {
 # they are routed, so the repair sees them too fast. Each round therefore
 # repairs on fresh extraction, routes the changes and extracts again.
 proc timing_met {} {
-  global cts_corners
+  global cts_corners mode
   foreach corner $cts_corners {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    if {[sta::worst_slack -min -corner $corner] < 0} {
       return 0
     }
+    if {$mode eq "func" && [sta::worst_slack -max -corner $corner] < 0} {
+      return 0
+    }
+  }
+  if {$mode eq "func" && ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0)} {
+    return 0
   }
   return 1
 }
@@ -120,9 +140,10 @@ proc timing_met {} {
 set eco_report    $report_dir/drt_violations_eco.rpt
 set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
 set current $::env(IN_DB)
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set rounds [dict get $eco_rounds $mode]
+for {set round 1} {$round <= $rounds} {incr round} {
   read_extracted $current
-  slack_table $report_dir/route_repair_round$round.txt
+  slack_table $report_dir/route_repair_${mode}_round$round.txt
   if {[timing_met]} {
     break
   }
@@ -135,9 +156,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # capacitance and fanout are repaired before and after it. Buffer removal
   # crashes the resizer on read parasitics, so it is skipped.
   global_route -start_incremental
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  if {$mode eq "func"} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   global_connect
   detailed_placement
@@ -191,11 +214,11 @@ if {$current ne $::env(OUT_DB)} {
   write_db $::env(OUT_DB)
 }
 read_extracted $::env(OUT_DB)
-slack_table $report_dir/route_repair_after.txt
+slack_table $report_dir/route_repair_${mode}_after.txt
 
 set violations   [count_violations $eco_report]
 set antenna_nets [check_antennas -report_file $report_dir/antenna_eco.rpt]
-puts "route_repair: [expr {$round - 1}] rounds, DRT violations=$violations antenna_nets=$antenna_nets"
+puts "route_repair: $mode mode, [expr {$round - 1}] rounds, DRT violations=$violations antenna_nets=$antenna_nets"
 if {$violations > 0 || $antenna_nets > 0} {
   puts "\[WARNING\] $violations routing violations and $antenna_nets antenna nets left"
 }

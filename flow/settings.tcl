@@ -246,9 +246,11 @@ set rc_cap_factor            {slow 1.12 typ 1.0 fast 0.88}
 set eco_setup_margin         0.10
 set eco_hold_margin          0.05
 
-# Each round takes about a quarter of an hour at 8 threads. Run R07 was made
-# with none, for its time; one round recovered 0.27 ns in run R06.
-set eco_rounds               0
+# Rounds at most, by mode; a round is skipped once its mode's timing is met.
+# Each takes about a quarter of an hour at 8 threads. Run R07 was made with
+# none, for its time; one round recovered 0.27 ns in run R06. The shift round
+# repairs hold on the paths that cross between the clocks in scan shift.
+set eco_rounds               {func 2 shift 1}
 
 # ----------------------------------------------------------------------------
 # Finish
