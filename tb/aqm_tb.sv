@@ -119,6 +119,7 @@ module aqm_tb;
     logic [103:0] tuple;
     int           len;
     int           ifc;
+    int           pick;
   } src_packet_t;
 
   typedef struct {
@@ -614,7 +615,7 @@ module aqm_tb;
           p = src_q.pop_front();
           enq_valid <= 1'b1;
           enq_tuple <= p.tuple;
-          enq_buf <= 11'(rx_pool.pop_front());
+          enq_buf <= 11'(take_buffer(p.pick));
           enq_len <= 12'(p.len);
           enq_if <= 2'(p.ifc);
         end else
@@ -638,6 +639,19 @@ module aqm_tb;
     end
   end
 
+  // The buffer held longest, or the one a directed test names
+  function automatic int take_buffer(int pick);
+    if (pick >= 0)
+      foreach (rx_pool[k])
+        if (rx_pool[k] == pick) begin
+          rx_pool.delete(k);
+          return pick;
+        end
+    if (pick >= 0)
+      fail($sformatf("buffer %0d is not held by the receive DMA", pick));
+    return rx_pool.pop_front();
+  endfunction
+
   function automatic src_packet_t auto_packet();
     src_packet_t p;
     int total;
@@ -656,6 +670,7 @@ module aqm_tb;
     end
     p.tuple = auto_tuple[p.ifc][rnd(auto_tuple[p.ifc].size())];
     p.len = random_len();
+    p.pick = -1;
     return p;
   endfunction
 
@@ -857,11 +872,12 @@ module aqm_tb;
     step(4);
   endtask
 
-  task automatic send(logic [103:0] t, int len, int ifc);
+  task automatic send(logic [103:0] t, int len, int ifc, int pick = -1);
     src_packet_t p;
     p.tuple = t;
     p.len = len;
     p.ifc = ifc;
+    p.pick = pick;
     src_q.push_back(p);
   endtask
 
@@ -1929,6 +1945,100 @@ module aqm_tb;
     boundary = hi;
   endtask
 
+  // One trial at one-cycle units: three packets of a fresh flow in buffers
+  // bank, bank + 4 and bank + 8, sent two cycles apart from a cycle of the
+  // given parity, and egr_ready[0] raised d cycles after the first send; 1
+  // when a head drop follows
+  task automatic stamp_trial(int bank, int parity, int d, output bit dropped);
+    logic [103:0] t;
+    longint       c;
+    longint       h0;
+    int           n;
+
+    t = random_tuple();
+    while (wrap_used[flow_for(0, t)])
+      t = random_tuple();
+    wrap_used[flow_for(0, t)] = 1;
+    egr_ready = 4'h0;
+    n = 0;
+    while ((m.owner[bank] != BUF_RX || m.owner[bank + 4] != BUF_RX || m.owner[bank + 8] != BUF_RX) && n < 2000) begin
+      step();
+      n++;
+    end
+    if (n >= 2000)
+      fail($sformatf("wrap: buffers of bank %0d not back at the receive DMA", bank));
+
+    step(16 + (cyc % 2 == parity ? 0 : 1));
+    c = cyc;
+    for (int j = 0; j < 3; j++) begin
+      send(t, 64, 0, bank + 4 * j);
+      step(2);
+    end
+    while (cyc < c + d)
+      step();
+    h0 = head_drops_seen;
+    egr_ready = 4'h1;
+    wait_flow(flow_for(0, t));
+    egr_ready = 4'h0;
+    dropped = head_drops_seen != h0;
+  endtask
+
+  // Time stamps to the cycle at PRESCALE 0. The drop boundary is found with
+  // the first packet in link bank 0, and every bank and both parities of the
+  // arrival cycle must drop at it and not one cycle before. The receive DMA
+  // holds every free buffer, so that each trial can name its own.
+  task automatic wrap_stamps();
+    int lo;
+    int hi;
+    int mid;
+    int misses;
+    bit early;
+    bit late;
+    bit dropped;
+
+    reg_write(A_INTERVAL, 0);
+    reg_write(A_TARGET, 200);
+    egr_ready = 4'h0;
+    wait_quiet();
+    rx_pool_max = NUM_BUFS;
+    for (int n = 0; n < 10000 && m.free_count() != 0; n++)
+      step();
+    if (m.free_count() != 0)
+      fail("wrap: the receive DMA could not take every free buffer");
+
+    lo = 160;
+    hi = 208;
+    stamp_trial(0, 0, lo, dropped);
+    if (dropped)
+      fail("wrap: head drop at one-cycle units before the target time");
+    stamp_trial(0, 0, hi, dropped);
+    if (!dropped)
+      fail("wrap: no head drop at one-cycle units after the target time");
+    while (hi - lo > 1) begin
+      mid = (lo + hi) / 2;
+      stamp_trial(0, 0, mid, dropped);
+      if (dropped)
+        hi = mid;
+      else
+        lo = mid;
+    end
+
+    misses = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int parity = 0; parity < 2; parity++) begin
+        stamp_trial(bank, parity, hi - 1, early);
+        stamp_trial(bank, parity, hi, late);
+        if (early || !late) begin
+          misses++;
+          fail($sformatf("wrap: bank %0d, parity %0d: %0s at %0d cycles and %0s at %0d", bank, parity,
+                         early ? "a drop" : "none", hi - 1, late ? "a drop" : "none", hi));
+        end
+      end
+    $display("wrap: drop boundary at %0d cycles at one-cycle units, %0d of 8 bank and parity pairs off it",
+             hi, misses);
+    rx_pool_max = 8;
+  endtask
+
   task automatic test_wrap();
     logic [103:0] ts [$];
     logic [103:0] st;
@@ -1965,6 +2075,7 @@ module aqm_tb;
     value_at_change = (cyc - boot_release) / 1024;
     set_time_unit(0);
     value_wrap = cyc - 1100 + 2097152 - value_at_change;
+    wrap_stamps();
     reg_write(A_TARGET, 1000);
     reg_write(A_INTERVAL, 400);
     reg_write(A_LAW + 0, 400);
