@@ -85,5 +85,5 @@ reason = "held unchanged from before the request level rises until the acknowled
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_if.read_data"]
-to     = ["reg_rdata"]
+to     = ["reg_rdata_reg"]
 reason = "held unchanged while the acknowledge level is up; reg_rdata takes it only on the synchronised acknowledge"
