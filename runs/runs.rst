@@ -22,6 +22,9 @@ R04    bench, coverage and mutants        RTL         ..          ..         .. 
 R05    mutants after new directed tests   RTL         ..          ..         ..           ..         ..      ..
 R06    base, first route, stock tree      routed      -1.203      -200.1     -1.047       0          9,635   765,820 cells
 R07    base, trunk tree, R06 fixes        routed      -2.537      -141.7     -0.236       0          0       765,746 cells
+R08    base, fitted RC, repair rounds     routed      +0.037      0.0        +0.111       0          0       772,497 cells
+R08    ceded, same flow                   routed      -1.109      -10.87     +0.198       0          0       771,833 cells
+R09    bench, survivors read              RTL         ..          ..         ..           ..         ..      ..
 =====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
 
 Each run has a record in this folder whose name starts with its number.
