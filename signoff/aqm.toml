@@ -2,7 +2,7 @@
 # aqm.toml: sign-off configuration of the aqm level
 # ============================================================================
 
-include = ["signoff/aqm.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/aqm.limits.toml", "signoff/aqm-$variant.limits.toml", "signoff/$variant.toml"]
 name    = "aqm-$variant"
 design  = "design.json"
 
