@@ -55,9 +55,15 @@ proc capture_chain {iterm} {
     }
     set frontier $next
   }
+  # Sorted by name, not by handle: a handle holds the object's address,
+  # which changes from run to run, and the order sets each cell's row.
+  set by_name [dict create]
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
   foreach inst $found {
     if {[capture_is_flop $inst]} {
-      return [lsort -unique $found]
+      return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     }
   }
   return {}
