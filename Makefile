@@ -303,6 +303,52 @@ check-revision-bad:
 	fi
 
 # ----------------------------------------------------------------------------
+# Own check: pin order tables of the routed revisions
+# ----------------------------------------------------------------------------
+
+.PHONY: pin-tables check-pins check-pins-bad
+
+# Both revisions, or only the one named by VARIANT on the command line
+PIN_REVISIONS := $(if $(filter command line,$(origin VARIANT)),$(VARIANT),base ceded)
+
+# Rewrites the committed tables in doc/pins from the final databases
+pin-tables:
+	@mkdir -p doc/pins build/owncheck/pins
+	@for revision in $(PIN_REVISIONS); do \
+	  log=build/owncheck/pins/table_$$revision.log; \
+	  if ! IN_DB=build/$$revision/6_final.odb OUT=doc/pins/aqm_$${revision}_pins.tsv \
+	       openroad -no_init -exit flow/pin_order.tcl > $$log 2>&1 || grep -q '^\[ERROR' $$log; then \
+	    tail -n 5 $$log; echo "pin-tables: failed on $$revision, see $$log"; exit 1; \
+	  fi; \
+	  echo "pin-tables: doc/pins/aqm_$${revision}_pins.tsv"; \
+	done
+
+check-pins:
+	@failed=0; \
+	for revision in $(PIN_REVISIONS); do \
+	  tests/pins/run.sh $$revision || failed=1; \
+	done; \
+	exit $$failed
+
+# The same check against a copy of the table with egr_ready[1] and
+# egr_ready[2] swapped, which must fail
+check-pins-bad:
+	@rm -rf build/owncheck/pins-bad && mkdir -p build/owncheck/pins-bad
+	awk -F '\t' -v OFS='\t' -v first='egr_ready[1]' -v second='egr_ready[2]' \
+	  '{ if ($$1 == first) $$1 = second; else if ($$1 == second) $$1 = first; print }' \
+	  doc/pins/aqm_$(VARIANT)_pins.tsv > build/owncheck/pins-bad/aqm_$(VARIANT)_pins.tsv
+	@! cmp -s doc/pins/aqm_$(VARIANT)_pins.tsv build/owncheck/pins-bad/aqm_$(VARIANT)_pins.tsv \
+	  || { echo "check-pins-bad: damage not applied"; exit 1; }
+	@OUT=build/owncheck/pins-bad tests/pins/run.sh $(VARIANT) build/owncheck/pins-bad/aqm_$(VARIANT)_pins.tsv \
+	  > build/owncheck/pins-bad/check.txt; status=$$?; \
+	cat build/owncheck/pins-bad/check.txt; \
+	if [ $$status -ne 0 ] && grep -q '^  east pin egr_ready\[1\]: table y_um' build/owncheck/pins-bad/check.txt; then \
+	  echo "check-pins-bad: the check failed on the swapped east pins, as it must"; \
+	else \
+	  echo "check-pins-bad: the check did not fail on the swapped east pins"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Own checks on damaged inputs, each of which must fail
 # ----------------------------------------------------------------------------
 

@@ -40,6 +40,7 @@ for variant in $variants; do
     step "floorplan-$variant" make VARIANT="$variant" THREADS="$threads" check-floorplan
     step "scan-sim-$variant" make VARIANT="$variant" scan-sim
     step "clock-$variant" make VARIANT="$variant" THREADS="$threads" check-clock
+    step "pins-$variant" make VARIANT="$variant" check-pins
 done
 
 # Each own check once more on a damaged input, which it must fail
@@ -47,6 +48,7 @@ step xcheck-bad make xcheck-bad
 step revision-bad make check-revision-bad
 step scan-sim-bad make VARIANT=base scan-sim-bad
 step clock-bad make VARIANT=base THREADS="$threads" check-clock-bad
+step pins-bad make VARIANT=base check-pins-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off, every check
