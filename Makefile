@@ -3,7 +3,11 @@
 # ============================================================================
 
 VARIANT ?= base
-THREADS ?= 8
+
+# Every stage runs at this thread count, whatever the command line says:
+# placement and routing repeat exactly only at a fixed count, and the two
+# revisions side by side take 14 of the machine's 15 cores.
+override THREADS := 7
 
 ifeq ($(filter $(VARIANT),base ceded),)
 $(error VARIANT must be base or ceded)
@@ -31,7 +35,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth floorplan scan pdn place cts route eco final views signoff check-floorplan ci-place ci clean
 .PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3 stage-3_4
-.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-6_1 stage-6_2
+.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-6_1 stage-6_2
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -149,11 +153,15 @@ stage-5_1: stage-4_1
 stage-5_2: stage-5_1
 	$(call run_stage,5_2_drt,flow/detail_route.tcl,$(BUILD)/5_1_grt.odb,,$(BUILD)/5_2_drt.odb)
 
+# Extracted slack against the global-route estimate at the worst endpoints
+stage-5_2c: stage-5_2
+	$(call run_stage,5_2_correlation,flow/correlation.tcl,$(BUILD)/5_2_drt.odb,flow/extract.tcl,$(REPORTS)/correlation.txt)
+
 # Last setup and hold repair on the extracted wires of the routed design,
 # with an incremental route of the nets it touches (an ECO on the routed
 # database).
 stage-5_3: export MODE := func
-stage-5_3: stage-5_2
+stage-5_3: stage-5_2c
 	$(call run_stage,5_3_route_repair,flow/route_repair.tcl,$(BUILD)/5_2_drt.odb,flow/extract.tcl,$(BUILD)/5_3_route_repair.odb)
 
 # The same repair in scan shift mode, hold only: there the paths between clk

@@ -701,6 +701,7 @@ report_tns
 # Timing repair
 # ----------------------------------------------------------------------------
 
+set_max_transition $repair_max_transition [current_design]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 

@@ -46,6 +46,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 

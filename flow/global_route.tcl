@@ -61,6 +61,7 @@ global_route -congestion_iterations $grt_iterations \
 # The routed wires detour around the SRAM rows, so some drivers sized on the
 # placement estimate are now far too weak. Each repair is legalised and its
 # nets routed again incrementally.
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
@@ -69,7 +70,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 global_connect
 global_route -start_incremental
@@ -81,7 +82,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_ove
 # removal in setup repair can leave a net past the fanout limit of 8, so the
 # electrical limits are repaired after it.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 global_route -start_incremental

@@ -135,6 +135,12 @@ set port_buffer              sg13g2_buf_4
 set repair_slew_margin       20
 set repair_cap_margin        20
 
+# Slew target of every repair before routing. The Liberty limits (2.5 ns,
+# 300 fF on a buf_1) let a buf_1 drive 0.29 pF at 1.8 ns of slew, and such
+# stages lost 0.3 ns or more from the global-route estimate to extraction
+# (run R10), so drivers are sized for this slew instead.
+set repair_max_transition    0.75
+
 set repair_setup_margin      0.05
 set repair_tns_percent       100
 set detail_max_displacement  {500 100}
@@ -240,6 +246,11 @@ set top_only_layer           TopMetal2
 # 11 minutes (run R10).
 set grt_layer_adjustments    {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set grt_iterations           50
+
+# Setup margin of the repair on global-route wires. At the worst 100
+# endpoints the extracted slack after detailed routing was 0.36 ns below the
+# global-route estimate on average in run R10.
+set grt_setup_margin         0.30
 
 # Routing layers blocked in the gap between the rows and the macros
 set macro_gap_blocked_layers {Metal4}
