@@ -5,10 +5,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
 variants=${VARIANTS:-base ceded}
+jobs=${SIGNOFF_JOBS:-7}
+logs=build/logs
+mkdir -p "$logs"
 results=()
 failed=0
+declare -A pids
+started=$(date +%s)
 
 step() {
     local name=$1
@@ -22,24 +26,54 @@ step() {
     fi
 }
 
+# A step in the background, with a log of its own
+background() {
+    local name=$1
+    shift
+    echo "signoff: ---- $name started, log $logs/$name.log"
+    "$@" > "$logs/$name.log" 2>&1 &
+    pids[$name]=$!
+}
+
+collect() {
+    local name
+    for name in "$@"; do
+        if wait "${pids[$name]}"; then
+            results+=("$name PASS")
+        else
+            results+=("$name FAIL")
+            failed=1
+        fi
+        echo "signoff: ---- $name ended"
+        tail -n 5 "$logs/$name.log"
+    done
+}
+
 # ----------------------------------------------------------------------------
-# Layout of each revision
+# Synthesis, then the layout of both revisions side by side
+# ----------------------------------------------------------------------------
+
+step synth make synth
+for variant in $variants; do
+    background "build-$variant" make VARIANT="$variant" views
+done
+collect $(printf 'build-%s ' $variants)
+
+# ----------------------------------------------------------------------------
+# Sign-off of each revision, own checks meanwhile
 # ----------------------------------------------------------------------------
 
 for variant in $variants; do
-    step "build-$variant" make VARIANT="$variant" THREADS="$threads" views
+    background "signoff-$variant" signoff run signoff/aqm.toml -D variant="$variant" -j "$jobs" \
+        --out "build/signoff/aqm-$variant"
 done
 
-# ----------------------------------------------------------------------------
-# Own checks
-# ----------------------------------------------------------------------------
-
-step xcheck make THREADS="$threads" xcheck
+step xcheck make xcheck
 step revision tests/revision/run.sh
 for variant in $variants; do
-    step "floorplan-$variant" make VARIANT="$variant" THREADS="$threads" check-floorplan
+    step "floorplan-$variant" make VARIANT="$variant" check-floorplan
     step "scan-sim-$variant" make VARIANT="$variant" scan-sim
-    step "clock-$variant" make VARIANT="$variant" THREADS="$threads" check-clock
+    step "clock-$variant" make VARIANT="$variant" check-clock
     step "pins-$variant" make VARIANT="$variant" check-pins
 done
 
@@ -47,17 +81,18 @@ done
 step xcheck-bad make xcheck-bad
 step revision-bad make check-revision-bad
 step scan-sim-bad make VARIANT=base scan-sim-bad
-step clock-bad make VARIANT=base THREADS="$threads" check-clock-bad
+step clock-bad make VARIANT=base check-clock-bad
 step pins-bad make VARIANT=base check-pins-bad
 
-# ----------------------------------------------------------------------------
-# Sign-off, every check
-# ----------------------------------------------------------------------------
+collect $(printf 'signoff-%s ' $variants)
 
-for variant in $variants; do
-    step "signoff-$variant" signoff run signoff/aqm.toml -D variant="$variant" -j "$threads" \
-        --out "build/signoff/aqm-$variant"
-done
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
 
 printf 'signoff: %s\n' "${results[@]}"
+for variant in $variants; do
+    grep -h '^SIGNOFF ' "$logs/signoff-$variant.log" || echo "signoff: no verdict line for aqm-$variant"
+done
+echo "signoff: wall time $(( ($(date +%s) - started) / 60 )) min"
 exit $failed
