@@ -107,6 +107,18 @@ if {![timing_met]} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
   }
+
+  # Global routes of every net, afresh. After the ECO routes of stages 5_3 to
+  # 5_5 the stored route of a net could miss one of its pins, and the
+  # resizer stopped when it rebuffered that net (RSZ-0074, ceded, run R10).
+  # The detailed wires stay as they are.
+  set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${signal_layer_min}-${signal_layer_max}
+  foreach {layer_name adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer_name $adjustment
+  }
+  global_route -congestion_iterations $grt_iterations \
+    -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
+
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
