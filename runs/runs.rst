@@ -11,23 +11,24 @@ record. Slack figures are at the slow corner with 5% derates and 0.26 ns
 setup uncertainty, from sign-off for routed runs (worst over both modes). Hold before a clock tree is with ideal clocks and is not
 judged. A dash means the stage did not reach the figure.
 
-=====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
-Run    What                               Stage       WNS (ns)    TNS (ns)   Hold (ns)    Overflow   DRC     Area (um2)
-=====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
-R01    synthesis, FWD_DEPTH 4, 8, 12      synthesis   ..          ..         ..           ..         ..      503,491 (depth 4)
-R02    base, no setup repair, depth 8     placement   -1.030      -218.6     -0.392       0.0995     ..      535,742 cells
-R03    base, setup repair, depth 4        placement   +0.053      0.0        -0.382       0.099      ..      5,911,800 core
-R03    ceded, setup repair, depth 4       placement   +0.001      0.0        -0.395       ..         ..      5,552,200 core
-R04    bench, coverage and mutants        RTL         ..          ..         ..           ..         ..      ..
-R05    mutants after new directed tests   RTL         ..          ..         ..           ..         ..      ..
-R06    base, first route, stock tree      routed      -1.203      -200.1     -1.047       0          9,635   765,820 cells
-R07    base, trunk tree, R06 fixes        routed      -2.537      -141.7     -0.236       0          0       765,746 cells
-R08    base, fitted RC, repair rounds     routed      +0.037      0.0        +0.111       0          0       772,497 cells
-R08    ceded, same flow                   routed      -1.109      -10.87     +0.198       0          0       771,833 cells
-R09    bench, survivors read              RTL         ..          ..         ..           ..         ..      ..
-R10    base, capture cells, 3 rounds      routed      -0.073      -0.251     +0.035       0          ..      769,017 cells
-R10    base, with setup ECO (stage 5_6)   routed      +0.058      0.0        +0.035       0          ..    769,108 cells
-R10    ceded, trial, 0.4/0.3 global route routed      -0.166      -4.849     +0.032       0          ..      ..
-=====  =================================  ==========  ==========  =========  ===========  =========  ======  =====================
+===  ==================================  =========  ========  ========  =========  ========  =====  =================
+Run  What                                Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
+===  ==================================  =========  ========  ========  =========  ========  =====  =================
+R01  synthesis, FWD_DEPTH 4, 8, 12       synthesis  ..        ..        ..         ..        ..     503,491 (depth 4)
+R02  base, no setup repair, depth 8      placement  -1.030    -218.6    -0.392     0.0995    ..     535,742 cells
+R03  base, setup repair, depth 4         placement  +0.053    0.0       -0.382     0.099     ..     5,911,800 core
+R03  ceded, setup repair, depth 4        placement  +0.001    0.0       -0.395     ..        ..     5,552,200 core
+R04  bench, coverage and mutants         RTL        ..        ..        ..         ..        ..     ..
+R05  mutants after new directed tests    RTL        ..        ..        ..         ..        ..     ..
+R06  base, first route, stock tree       routed     -1.203    -200.1    -1.047     0         9,635  765,820 cells
+R07  base, trunk tree, R06 fixes         routed     -2.537    -141.7    -0.236     0         0      765,746 cells
+R08  base, fitted RC, repair rounds      routed     +0.037    0.0       +0.111     0         0      772,497 cells
+R08  ceded, same flow                    routed     -1.109    -10.87    +0.198     0         0      771,833 cells
+R09  bench, survivors read               RTL        ..        ..        ..         ..        ..     ..
+R10  base, capture cells, 3 rounds       routed     -0.073    -0.251    +0.035     0         ..     769,017 cells
+R10  base, with setup ECO (stage 5_6)    routed     +0.058    0.0       +0.035     0         ..     769,108 cells
+R10  ceded, trial, global route 0.4/0.3  routed     -0.166    -4.849    +0.032     0         ..     ..
+R11  survivor 14, equivalence proof      RTL        ..        ..        ..         ..        ..     ..
+===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
 Each run has a record in this folder whose name starts with its number.
