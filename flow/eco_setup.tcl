@@ -108,18 +108,6 @@ if {![timing_met]} {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
   }
 
-  # Global routes of every net, afresh. After the ECO routes of stages 5_3 to
-  # 5_5 the stored route of a net could miss one of its pins, and the
-  # resizer stopped when it rebuffered that net (RSZ-0074, ceded, run R10).
-  # The detailed wires stay as they are.
-  set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${signal_layer_min}-${signal_layer_max}
-  foreach {layer_name adjustment} $grt_layer_adjustments {
-    set_global_routing_layer_adjustment $layer_name $adjustment
-  }
-  global_route -congestion_iterations $grt_iterations \
-    -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
-
-  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   global_connect
@@ -145,7 +133,19 @@ if {![timing_met]} {
     }
   }
   puts "eco_setup: [dict size $changed] nets to route again"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
+
+  # Guides for the changed nets come from a global route of every net after
+  # the repair; nets that keep their wires are not routed again. With a
+  # route loaded during the repair, the resizer stopped when it rebuffered
+  # u_dequeue.rd2_pkt[0] on the ceded trial database (RSZ-0074, its route
+  # tree reached 1 of 2 pins, on a fresh route too), so the repair buffers
+  # on the placement estimate.
+  set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${signal_layer_min}-${signal_layer_max}
+  foreach {layer_name adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer_name $adjustment
+  }
+  global_route -congestion_iterations $grt_iterations \
+    -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
   set options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
   route_eco $options
   set antenna_rounds 0

@@ -200,14 +200,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco.rpt
   route_eco $route_options
 
-  set antenna_rounds 0
-  while {[check_antennas -report_file $report_dir/antenna_eco.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-    global_connect
-    route_eco $route_options
-    incr antenna_rounds
-  }
+  write_db $::env(OUT_DB)
+  set current $::env(OUT_DB)
+}
 
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in once, after the last round. Each of their repairs reruns the
+# router's first passes over the whole block (6 to 10 minutes); inside every
+# round they took two of a round's three routes, and 25 to 30 minutes a
+# round (run R10).
+set antenna_rounds 0
+while {[check_antennas -report_file $report_dir/antenna_eco.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  global_connect
+  route_eco $route_options
+  incr antenna_rounds
   write_db $::env(OUT_DB)
   set current $::env(OUT_DB)
 }
