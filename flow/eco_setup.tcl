@@ -94,6 +94,36 @@ proc route_eco {options} {
   error "detailed_route stopped five times"
 }
 
+# The resizer stops with RSZ-0074 where it cannot build a net's tree from its
+# global route (ceded trial, run R10: u_dequeue.rd2_pkt[0], whose route
+# reached 1 of its 2 pins, also on a fresh global route). Such a net is left
+# as it is for this repair and the repair starts again.
+proc repair_setup_eco {} {
+  global block eco_setup_margin
+  set held {}
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    set failed [catch {tee -quiet -variable repair_log \
+      [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]} message]
+    if {!$failed} {
+      puts -nonewline $repair_log
+      break
+    }
+    puts -nonewline [regsub -all -line {^\[ERROR (RSZ-0074)\]} $repair_log {eco_setup: resizer refused (\1):}]
+    if {![regexp {RSZ-0074\].* net '([^']+)'} $repair_log -> name] || [set net [$block findNet $name]] eq "NULL"} {
+      error "repair_timing stopped: $message"
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    puts "eco_setup: attempt $attempt stopped on net $name, held for this repair"
+  }
+  if {$failed} {
+    error "repair_timing stopped ten times"
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -107,8 +137,8 @@ if {![timing_met]} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
   }
-
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  global_route -start_incremental
+  repair_setup_eco
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   global_connect
   detailed_placement
@@ -133,19 +163,7 @@ if {![timing_met]} {
     }
   }
   puts "eco_setup: [dict size $changed] nets to route again"
-
-  # Guides for the changed nets come from a global route of every net after
-  # the repair; nets that keep their wires are not routed again. With a
-  # route loaded during the repair, the resizer stopped when it rebuffered
-  # u_dequeue.rd2_pkt[0] on the ceded trial database (RSZ-0074, its route
-  # tree reached 1 of 2 pins, on a fresh route too), so the repair buffers
-  # on the placement estimate.
-  set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${signal_layer_min}-${signal_layer_max}
-  foreach {layer_name adjustment} $grt_layer_adjustments {
-    set_global_routing_layer_adjustment $layer_name $adjustment
-  }
-  global_route -congestion_iterations $grt_iterations \
-    -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
   set options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
   route_eco $options
   set antenna_rounds 0
