@@ -388,3 +388,45 @@ scan-sim-bad:
 	else \
 	  echo "scan-sim-bad: the simulation did not fail"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off folder of each revision and its reading check
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff-all check-handoff check-handoff-bad
+
+# The hand-off places and routes nothing, so it needs no fixed thread count.
+# It stays at 3 threads, so that it can run beside the sign-off jobs.
+HANDOFF_THREADS ?= 3
+HANDOFF_BAD     := build/owncheck/handoff-bad
+
+# Views from the final database as it stands; no layout stage runs again
+handoff:
+	THREADS=$(HANDOFF_THREADS) flow/handoff.sh $(VARIANT)
+
+handoff-all:
+	$(MAKE) VARIANT=base handoff
+	$(MAKE) VARIANT=ceded handoff
+
+check-handoff:
+	THREADS=$(HANDOFF_THREADS) tests/handoff/run.sh $(VARIANT)
+
+# The same check on a copy whose typ Liberty model is cut in half, which must
+# fail. The copy links the other files to save space, so the damaged file is
+# written anew rather than truncated in place.
+check-handoff-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/folder
+	cp -l build/handoff/$(VARIANT)/* $(HANDOFF_BAD)/folder/
+	rm $(HANDOFF_BAD)/folder/aqm_typ.lib
+	head -c $$(( $$(stat -c %s build/handoff/$(VARIANT)/aqm_typ.lib) / 2 )) build/handoff/$(VARIANT)/aqm_typ.lib \
+	  > $(HANDOFF_BAD)/folder/aqm_typ.lib
+	@OUT=$(HANDOFF_BAD)/check THREADS=$(HANDOFF_THREADS) tests/handoff/run.sh $(VARIANT) $(HANDOFF_BAD)/folder \
+	  > $(HANDOFF_BAD)/check.txt; status=$$?; \
+	sed -n '/^HANDOFF /,$$p' $(HANDOFF_BAD)/check.txt; \
+	if [ $$status -ne 0 ] && grep -q '^HANDOFF FAIL' $(HANDOFF_BAD)/check.txt \
+	   && grep -q 'FAIL: aqm_typ.lib has .* bytes, MANIFEST.txt says' $(HANDOFF_BAD)/check.txt \
+	   && grep -q 'FAIL: aqm_typ.lib not read or timed' $(HANDOFF_BAD)/check.txt; then \
+	  echo "check-handoff-bad: the check failed on the cut Liberty model, as it must"; \
+	else \
+	  echo "check-handoff-bad: the check did not fail on the cut Liberty model"; exit 1; \
+	fi

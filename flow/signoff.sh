@@ -84,6 +84,13 @@ step scan-sim-bad make VARIANT=base scan-sim-bad
 step clock-bad make VARIANT=base check-clock-bad
 step pins-bad make VARIANT=base check-pins-bad
 
+# Hand-off folder of each revision, read back, then the check on a damaged copy
+for variant in $variants; do
+    step "handoff-$variant" make VARIANT="$variant" handoff
+    step "check-handoff-$variant" make VARIANT="$variant" check-handoff
+done
+step handoff-bad make VARIANT=base check-handoff-bad
+
 collect $(printf 'signoff-%s ' $variants)
 
 # ----------------------------------------------------------------------------

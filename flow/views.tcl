@@ -34,9 +34,12 @@ write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$cor
 # Corner-free views
 # ----------------------------------------------------------------------------
 
+# The logical netlist leaves out fill and antenna diodes but keeps the ties,
+# which drive constant inputs. The kit has no tap cells.
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
-  write_verilog -remove_cells $fill_cells $views/$top_module.v
+  write_verilog -remove_cells [concat $fill_cells $antenna_diode] $views/$top_module.v
+  write_verilog $views/${top_module}_physical.v
   write_sdc -no_timestamp $views/${top_module}_func.sdc
 }
 puts "views: $corner written to $views"
