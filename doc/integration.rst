@@ -7,11 +7,16 @@ Archway-AQM integration notes
 ==============================
 
 Archway-AQM is placed once on the chip as a hard block with its pins facing
-its neighbours: the receive DMA at the north edge, the egress DMA and the drop
-report receiver at the south edge, the register port and the far schedulers'
-``egr_ready`` at the east edge, and clock, reset and scan at the west edge.
-The ports and their behaviour are defined in the interface specification, and
-the design behind them in the design specification.
+its neighbours. The receive DMA lies at the north edge, the egress DMA and the
+drop report receiver at the south edge, the register port and the far
+schedulers' ``egr_ready`` at the east edge, and clock, reset and scan at the
+west edge. It is delivered in two outline revisions, ``base`` and ``ceded``
+(section 5). The ports and their behaviour are defined in the interface
+specification, and the design behind them in the design specification.
+
+Measured figures in these notes name the run that gave them (R08 or R10).
+The release run, which builds both revisions from one commit, will replace
+them.
 
 1. Connections
 ==============
@@ -19,33 +24,50 @@ the design behind them in the design specification.
 1.1 Clocks
 ----------
 
-``clk`` is the chip's core clock of 8.571 ns, one eighth of the 933.33 MHz
-DDR3L-1866 clock, which the block shares with the receive and egress DMAs. The
-block takes it at its ``clk`` pin undivided, and all core ports are timed
-against it. ``reg_clk`` is the 50 MHz register clock, asynchronous to ``clk``.
-It enters with the register port at the east edge, and the block makes no
-assumption about its phase.
+``clk`` is the core clock of the chip at 8.571 ns, one eighth of the
+933.33 MHz DDR3L-1866 clock, which the block shares with the receive and
+egress DMAs. The block takes it undivided at its ``clk`` pin on the west edge,
+and all core ports are timed against it. ``reg_clk`` is the 50 MHz register
+clock, asynchronous to ``clk``. It enters with the register port at the east
+edge, and the block makes no assumption about its phase.
 
 1.2 Resets
 ----------
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register-port front end. Both
-are active low, may be asserted at any time without a clock, and are released
-inside the block through a two-flop synchroniser on their own clock. The
-clock must therefore run while a reset is released. The following rules
-apply:
+are active low and may be asserted at any time, with or without a clock. Each
+is released inside the block through a two-flop synchroniser on its own
+clock, so the clock must run while its reset is released. What each reset
+does when it is asserted alone is listed in the following table, after the
+interface specification, section 6.
 
-- ``rst_n`` must be asserted together with the resets of the receive and the
-  egress DMA, and none of the three may be reset alone. The core reset takes
-  back every buffer, including those that the DMAs hold (the interface
-  specification, section 6.1).
-- ``reg_rst_n`` may be asserted alone. It does not disturb the core or its
-  traffic (the interface specification, section 6.2).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
 
-The order of release is free, because all ready and valid outputs of the
-block stay low until the flow table is cleared, at most 1,100 cycles after
-``rst_n`` is released. ``STATUS`` bit 0 then reads 1. The following order is
-recommended:
+   * - Reset
+     - Asserted alone
+     - Effect
+   * - ``rst_n``
+     - Not allowed. It is asserted together with the resets of the receive
+       and the egress DMA.
+     - All buffers are taken back, including those that the DMAs hold. All
+       flows become idle, the counters are cleared and the registers
+       return to their reset values. ``enq_ready``, ``ret_ready``,
+       ``buf_valid``, ``deq_valid`` and ``drop_valid`` stay low until the
+       flow table has been cleared, at most 1,100 cycles after the release,
+       and ``STATUS`` bit 0 then reads 1. A register access that is pending
+       during the reset is acknowledged after the sweep.
+   * - ``reg_rst_n``
+     - Allowed.
+     - ``reg_ack`` and ``reg_rdata`` are held at 0 and no request is taken.
+       The core, its traffic and the registers are not disturbed. A write
+       pending when the reset fell is made once or not at all. After the
+       release, the first request is taken once the core side of the
+       previous access has finished, within 10 ``reg_clk`` cycles.
+
+The order of release is free, because the ready and valid outputs stay low
+until the sweep has ended. The following order is recommended:
 
 1. Release ``reg_rst_n`` and ``rst_n`` with both clocks running.
 2. Wait until ``STATUS`` bit 0 reads 1. An access made earlier is
@@ -54,10 +76,10 @@ recommended:
    control-law table if it differs from its reset values).
 4. Release the DMAs, or let them start traffic.
 
-Step 3 before step 4 avoids the reordering that a changed seed causes while
-traffic runs (the interface specification, section 4.3). The core reset
-returns every register to its reset value, so the configuration is written
-again after each core reset.
+Step 3 comes before step 4 to avoid the reordering that a changed seed causes
+while traffic runs (the interface specification, section 4.3). Because the
+core reset returns the registers to their reset values, the configuration
+is written again after each core reset.
 
 1.3 Test inputs in function
 ---------------------------
@@ -69,138 +91,492 @@ the test logic or tied to 0, and ``scan_out`` goes only to the test logic.
 2. Port timing
 ==============
 
-The budget of each port, given in the interface specification, section 2, is
-the delay outside the block. It is counted from the mean clock arrival at the
-block's port registers, not from the ``clk`` pin. The top must therefore time
-the DMA side of each path against that mean, which lies one insertion delay
-(section 3) after the clock pin. Any offset between the DMA registers and that
-mean is part of the budget.
+Each port has a budget, the external delay that the top may spend outside the
+block. The budgets of the functional mode (``func``) are listed by interface
+in the following table, as given in the interface specification, section 2,
+and in the constraints. The minimum external delay is 0 on all ports.
 
-The minimum external delay is 0 on all ports. Inputs may change from the mean
-clock arrival on, and outputs do not change before it. The budgets hold for an
-``sg13g2_buf_4`` driving each input and a load of 20 fF on each output. A
-weaker driver or a heavier load comes out of the top's share of the path.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 9 11 12
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Budget ns
+   * - Enqueue
+     - ``enq_valid``, ``enq_tuple``, ``enq_buf``, ``enq_len`` and
+       ``enq_if`` in, ``enq_ready`` out
+     - North
+     - ``clk``
+     - 3.4
+   * - Buffer hand-out
+     - ``buf_valid`` and ``buf_index`` out, ``buf_ready`` in
+     - North
+     - ``clk``
+     - 3.9
+   * - Dequeue
+     - ``deq_valid``, ``deq_buf``, ``deq_len`` and ``deq_if`` out,
+       ``deq_ready`` in
+     - South
+     - ``clk``
+     - 4.3
+   * - Buffer return
+     - ``ret_valid`` and ``ret_buf`` in, ``ret_ready`` out
+     - South
+     - ``clk``
+     - 4.3
+   * - Drop report
+     - ``drop_valid``, ``drop_buf``, ``drop_len``, ``drop_if`` and
+       ``drop_head`` out
+     - South
+     - ``clk``
+     - 3.9
+   * - Egress ready
+     - ``egr_ready`` in
+     - East
+     - ``clk``
+     - 4.7
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` in,
+       ``reg_ack`` and ``reg_rdata`` out
+     - East
+     - ``reg_clk``
+     - 8.0
+   * - Scan and test
+     - ``scan_en``, ``test_mode`` and ``scan_in`` in, ``scan_out`` out
+     - West
+     - ``clk``
+     - 3.429 (40%)
+
+``rst_n`` and ``reg_rst_n`` have no budget in ``func``, because they are
+asserted asynchronously and released through the synchronisers inside the
+block. In the scan shift mode (``shift``) each port, the resets included,
+has 16.0 ns, 40% of the 40 ns shift period, on ``clk`` or ``reg_clk`` as in
+the table.
+
+A budget is counted from the mean clock arrival at the port registers of the
+block, not from the clock pin. That mean lies one insertion delay (section 3)
+after the clock pin, and the top must time the DMA side of each path against
+it. Any offset between the DMA registers and that mean is part of the budget.
+The constraints, and the SDC views made from them, represent the mean by the
+clock pin of one register, the one whose arrival lies nearest the mean of the
+registers of that clock at every corner, and name it as the reference pin of
+each input and output delay.
+
+Inputs may change from the mean clock arrival on, and outputs do not change
+before it. The budgets hold for an ``sg13g2_buf_4`` driving each input and a
+load of 20 fF on each output. A weaker driver or a heavier load comes out of
+the share of the top.
 
 ``deq_ready`` and ``buf_ready`` act on the output registers in the cycle of a
-transfer, without an input register (the interface specification,
-section 1.2). Their budgets hold like those of any other input.
+transfer, without an input register (the interface specification, section
+1.2). Their budgets hold like those of any other input.
 
 3. Clock insertion delay
 ========================
 
-The insertion delay from the ``clk`` pin to every flop and macro clock pin of
-the block is at most 3.0 ns at every corner, with a skew within 0.6 ns. The
-tree is planned for 2.6 ns and 0.4 ns. The top plans its clock tree with
-3.0 ns for this block, and balances the final tree against the receive and
-egress DMAs with the insertion delay that the block's timing views give for
-each corner. The same limits apply to ``reg_clk``, whose port registers stand
-at the east edge.
+The insertion delay from the ``clk`` pin to every flop and macro clock pin
+must be at most 3.0 ns at every corner, with a skew within 0.6 ns. The same
+limits apply to ``reg_clk``, whose tree serves the register-port flops at the
+east end of the south band and is delayed at its root to the mean insertion
+delay of ``clk`` (the design specification, section 5.5). The corners are
+those of the kit: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
+
+The insertion delays measured by the project's clock script on the final
+database with extracted wires are listed in the following table. The base
+figures come from run R10 and the ceded ones from run R08.
+
+=========  ====  =========  =======  =======  =======  ========
+Revision   Run   Clock      Corner   Min ns   Max ns   Skew ns
+=========  ====  =========  =======  =======  =======  ========
+base       R10   clk        slow     1.845    2.127    0.282
+base       R10   clk        typ      1.174    1.393    0.219
+base       R10   clk        fast     0.802    0.972    0.170
+base       R10   reg_clk    slow     2.043    2.113    0.070
+base       R10   reg_clk    typ      1.277    1.331    0.054
+base       R10   reg_clk    fast     0.869    0.915    0.046
+ceded      R08   clk        slow     1.791    2.101    0.310
+ceded      R08   clk        typ      1.148    1.386    0.238
+ceded      R08   clk        fast     0.786    0.968    0.182
+ceded      R08   reg_clk    slow     2.066    2.127    0.061
+ceded      R08   reg_clk    typ      1.291    1.340    0.050
+ceded      R08   reg_clk    fast     0.878    0.921    0.043
+=========  ====  =========  =======  =======  =======  ========
+
+The top plans its clock tree with 3.0 ns for this block. For the final tree
+it takes the insertion delay of the block at each corner from the timing view
+of that corner, whose ``clk`` and ``reg_clk`` pins carry the minimum and
+maximum clock tree path. The top balances the mean arrival inside the block
+against the port registers of the receive and the egress DMA at each corner,
+so that the DMA registers are clocked together with the port registers of the
+block and the budgets of section 2 apply in full.
 
 4. Egress ready
 ===============
 
 ``egr_ready[3:0]`` is a level from the far schedulers, one bit per interface,
-timed on ``clk`` with a budget of 4.7 ns. After a bit is sampled low, at most
-three more packets for that interface leave the block. A far scheduler must
-therefore lower its bit while it still has room for three packets of the
-largest size that it accepts.
+sampled on ``clk``. After a bit is sampled low, at most three more packets for
+that interface leave the block (the interface specification, section 3.5). A
+far scheduler must therefore lower its bit while it still has room for three
+packets of the largest size that it accepts.
 
 5. Outline revisions
 ====================
 
+5.1 Outlines
+------------
+
 One frozen netlist is delivered in two outline revisions, so that the chip
 can take either while the floorplan of the Wi-Fi MAC offload to the east is
-settled. Both are listed in the following table with estimates of their size.
-The measured outline of the first synthesis replaces them, and the LEF and the
-pin order files give the exact figures.
+settled. The ceded revision is the base revision less a strip of 6% of the
+base width on the east side. Both share the die origin at the south-west
+corner, the height, the west edge and the macro positions. The measured
+outlines of run R10 are listed in the following table. They agree with the
+outline report of each build, the LEF abstracts and the headers of the pin
+tables.
 
-=========  ===========================  ============================================
-Revision   Die (estimate)               Outline
-=========  ===========================  ============================================
-base       about 3,090 um by 2,060 um   1.5:1 rectangle, long side east to west
-ceded      about 2,900 um by 2,060 um   base less a strip of 6% of the base width
-                                        (about 185 um) on the east side
-=========  ===========================  ============================================
+=========  =========================  =========================  ==========
+Revision   Die um                     Core um                    Die mm2
+=========  =========================  =========================  ==========
+base       3,029.76 by 2,022.30       2,989.44 by 1,976.94       6.127
+ceded      2,847.84 by 2,022.30       2,807.52 by 1,976.94       5.759
+=========  =========================  =========================  ==========
 
-The two revisions place the macros at the same coordinates, and the north,
-south and west pins keep their exact positions. The east pins move in with the
-east edge and keep their order, spacing and height, so that they meet the new
-abutment. No macro and no pin lies in the strip.
+The strip is 181.92 um wide and runs the full height of the die, from
+x = 2,847.84 um to x = 3,029.76 um in base coordinates. The east edge of the
+ceded die at x = 2,847.84 um is the new abutment line. The core lies 20.16 um
+inside the east and west edges and 22.68 um inside the north and south edges.
+No macro and no pin lies in the strip, and the macros keep 20 um of clearance
+to the east edge of the ceded core.
+
+5.2 Pins
+--------
+
+The 316 signal pins of each revision are listed in the committed pin tables,
+``doc/pins/aqm_base_pins.tsv`` and ``doc/pins/aqm_ceded_pins.tsv``, which
+``flow/pin_order.tcl`` writes from the final database of each revision (run
+R10). Each row gives the port, its edge and layer, the centre of the pin in
+um from the die origin, its width along the edge and its order along the
+edge. The order is counted from the south-west corner, west to east on the
+north and south edges and south to north on the east and west edges. The
+supply pins are not in the tables (section 6). The pin groups are summarised
+in the following table, with positions along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 7 10 9 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pitch um
+     - Centres (um)
+   * - North
+     - ``enq_*``, ``buf_*``
+     - 144
+     - Metal4
+     - 1.44
+     - x 1,472.64 to 1,678.56
+   * - South
+     - ``deq_*``, ``drop_*``, ``ret_*``
+     - 67
+     - Metal4
+     - 1.44
+     - x 1,527.84 to 1,622.88
+   * - East
+     - ``reg_*`` with ``reg_clk`` and ``reg_rst_n``
+     - 81
+     - Metal3
+     - 1.68
+     - y 448.98 to 583.38
+   * - East
+     - ``egr_ready``
+     - 4
+     - Metal3
+     - 1.68
+     - y 1,502.34 to 1,507.38
+   * - West
+     - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - 20
+     - Metal3
+     - 1.68
+     - y 995.40 to 1,027.32
+
+Each pin is 0.20 um wide along its edge and 1.0 um deep. The north, south
+and west pins lie at the same positions in both revisions. The east pins are
+centred at x = 3,029.26 um in base and x = 2,847.34 um in ceded, at the same
+heights.
+
+The checks that hold the tables and the two revisions together are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Command
+     - What is compared
+     - Result
+   * - ``make check-pins``
+     - Each committed table against a table written again from the routed
+       database of its revision, in all columns and in the header with the
+       die outline. ``make pin-tables`` rewrites the tables from the final
+       databases.
+     - no recorded run
+   * - ``make check-revision``
+     - The placed databases of both revisions. The 16 macros keep their
+       position and orientation, and the north, south and west pins their
+       position. Every east pin moves in by exactly the strip width of the
+       outline report at the same height, so the east pins keep their order
+       and spacing, and each lies on the east edge of the ceded die.
+     - passed, 16 macros, 316 pins, 85 east pins moved (R10)
+   * - ``make check-floorplan``
+     - Among its 13 items, no north, south or west pin in the strip, and the
+       pin count of each edge.
+     - passed, base (R10), ceded (R08)
+
+Each comparison has a damaged input on which it must fail.
+``make check-pins-bad`` swaps two east pins in a copy of a table, and
+``make check-revision-bad`` moves one east pin by 0.42 um.
 
 6. Power
 ========
 
-The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which
-run north to south at a pitch of 75.6 um for each net. The top connects them
-with straps on TopMetal2, which run east to west across the block and
-join each TopMetal1 pin at each crossing. The top's TopMetal2 straps must be
-at most 100 um apart for each net, at any offset.
+The supply pins of the block (``VDD`` and ``VSS``) are its TopMetal1 straps.
+They are 4 um wide and run north to south over the core in pairs, with the
+VSS strap 8 um east of the VDD strap (between centres), at a pitch of 75.6 um
+for each net. The first VDD strap is centred at x = 24.16 um over the west
+gap. The base revision has 40 straps of each net, and the ceded revision 38
+of ``VDD`` and 37 of ``VSS``. The top connects them with straps on TopMetal2,
+which run east to west across the block and join each TopMetal1 pin of the
+same net where they cross it. The TopMetal2 straps of the top must
+be at most 100 um apart for each net.
 
-The block's static drop analysis feeds each rail at these crossings, with the
-TopMetal2 straps placed every 100 um. A denser top grid, such as the 75.6 um
-of the platform's stock grid, only lowers the drop. At 100 um each point of
-a TopMetal1 pin is within 50 um of a feed. With an estimated 100 mA for the
-whole block, each 100 um span of a pin carries about 0.13 mA, and the drop
-along TopMetal1 stays under 10 uV. Nearly all of the block's budget is then
-left to the Metal5 straps, the Metal1 rails and the current of the macros,
-which the block's grid controls. A coarser top grid must be agreed
-with the block, and the block's analysis repeated at that pitch.
+The static drop analysis of the block feeds each rail at those crossings. Its
+feed points are written from the power grid of each revision into the
+sign-off configuration (``signoff/base.toml`` and ``signoff/ceded.toml``). They
+lie on the TopMetal1 strap centres, 75.6 um apart in x for each net, and on
+assumed TopMetal2 straps 100 um apart in y for each net. The VDD straps lie at
+y = 50 um, 150 um and so on up to 1,950 um, and the VSS straps at y = 100 um up
+to 1,900 um, so that the two nets alternate every 50 um. The feed points are
+counted in the following table.
 
-The block's limit of 3% of the supply on each rail is its share of the chip's
-drop budget, counted from the TopMetal2 crossings. The drop of the top from
-its bumps down to those straps adds to it, and must fit in the rest of the
-chip budget.
+=========  =====  ===============  ===============  ===========
+Revision   Net    TopMetal1        TopMetal2        Feed
+                  straps           straps           points
+=========  =====  ===============  ===============  ===========
+base       VDD    40               20               800
+base       VSS    40               19               760
+ceded      VDD    38               20               760
+ceded      VSS    37               19               703
+=========  =====  ===============  ===============  ===========
+
+A denser top grid only brings each point of a TopMetal1 pin nearer to a feed,
+and so lowers the drop. A coarser top grid must be agreed with the block, and
+the analysis of the block repeated at that pitch.
+
+The limit of 3% of the supply on each rail is the share of the block in the
+drop budget of the chip, counted from the TopMetal2 crossings. The drop of the
+top from its bumps down to those straps adds to it, and must fit in the rest
+of the chip budget. The measured static drop is listed in the following
+table.
+
+=========  ====  ======================  ======================  =============
+Revision   Run   VDD                     VSS                     Power
+=========  ====  ======================  ======================  =============
+base       R10   0.06% (0.684 mV)        0.05% (0.564 mV)        not recorded
+ceded      R08   0.054%                  0.053%                  62.2 mW
+=========  ====  ======================  ======================  =============
 
 7. Layers
 =========
 
-Signals of the block, including the clock, use Metal1 to Metal5 only.
-TopMetal1 carries the block's grid and supply pins. TopMetal2 is left free over
-the whole block for the top's straps and routing, and the top must not route
-on Metal1 to TopMetal1 over the block.
+Signals of the block, the clocks included, use Metal1 to Metal5 only and are
+routed on Metal2 to Metal5. TopMetal1 carries the grid and the supply pins of
+the block. TopMetal2 is left free over the whole block for the straps and
+routing of the top, and the top must not route on Metal1 to TopMetal1 over the
+block.
+
+The LEF abstract of the base revision (run R10) agrees with these rules. Its
+obstructions cover the whole outline on Metal1 to Metal5 and on TopMetal1, and
+it has no shape on TopMetal2. The signal pins lie on Metal3 on the east and
+west edges (105 pins) and on Metal4 on the north and south edges (211 pins).
+``VDD`` and ``VSS`` are given as 40 TopMetal1 rectangles each, one for each
+strap. Because the obstructions also cover the pin layers, the top reaches
+each signal pin from outside the outline at its edge. The floorplan check
+found no shape on TopMetal2 in either revision (base R10, ceded R08).
 
 8. Hand-off views
 =================
 
-The views are built for each revision from its final routed database
-by the Makefile's view targets, with ``VARIANT=base`` or ``VARIANT=ceded``.
-They are listed in the following table.
+The views of a revision are built from a checkout by
+``make VARIANT=base handoff`` or ``make VARIANT=ceded handoff``, once the
+final stage of that revision has run, into ``build/handoff/base/`` or
+``build/handoff/ceded/``. The target writes the views again from the final
+routed database, one session for each corner, so that all views in the
+folder come from the commit that the manifest names. It stops if the stream
+is older than the database. The files of each folder are listed in the
+following table.
 
-===========  ================================  =====================================
-View         Content                           Copies
-===========  ================================  =====================================
-GDS          layout                            one per revision
-LEF          abstract: outline, pins and       one per revision
-             obstructions, TopMetal2 free
-Liberty      timing model                      per revision: slow, typical, fast
-Netlist      final Verilog netlist             one per revision
-SPEF         extracted parasitics              per revision: slow (max RC),
-                                               typical, fast (min RC)
-SDC          constraints of ``func`` and       one for both revisions
-             ``shift``
-Pin order    name, edge, layer, x and y of     one per revision
-             every pin
-===========  ================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
 
-Each Liberty view is written in a session with only its own corner loaded,
-because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses at the top. The views are written from
-the functional constraints without the input driving cells, so that the top's
-own drivers are not counted twice. The final netlists of the two revisions
-differ only in what layout adds (clock tree, buffers and hold delay cells).
+   * - File
+     - Content
+     - Corners
+   * - ``aqm.gds``
+     - Layout stream of the final database, with the SRAM layouts of the kit
+       merged in under their cell names
+     - ..
+   * - ``aqm.lef``
+     - Abstract with the outline, the signal and supply pins and the
+       obstructions of section 7
+     - ..
+   * - ``aqm.v``
+     - Netlist without fill cells and antenna diodes, with the tie cells
+     - ..
+   * - ``aqm_physical.v``
+     - Netlist of all instances, matching the SPEF
+     - ..
+   * - ``aqm_slow.spef``, ``aqm_typ.spef``, ``aqm_fast.spef``
+     - Extracted parasitics, maximum RC (capacitance times 1.12), nominal
+       and minimum RC (times 0.88)
+     - slow, typical, fast
+   * - ``aqm_slow.lib``, ``aqm_typ.lib``, ``aqm_fast.lib``
+     - Timing model of the block
+     - slow, typical, fast
+   * - ``aqm_func.sdc``, ``aqm_shift.sdc``
+     - Constraints of ``func`` and ``shift`` as applied to the routed block
+     - ..
+   * - ``MANIFEST.txt``
+     - Revision, commit, database and its checksum, and the size, checksum
+       and commit of each file
+     - ..
+
+Each Liberty model is written in a session with only its own corner loaded,
+so that it holds only the delays of that corner. The SDC views keep the
+driving cell and load of the constraints (section 2), which the drivers and
+loads of the top replace in chip-level timing. Like the cell models of the
+kit, neither netlist has supply connections, and the kit has no tap cells.
+The netlists of the two revisions come from one synthesised netlist and differ
+only in what layout adds (scan chain order, clock tree, repair buffers,
+resized cells, hold delay cells and, in the physical netlist, fill and
+antenna diodes). The pin tables of section 5.2 stay in the repository and are
+not copied into the folder.
+
+The stage that writes the stream keeps no record of its commit, so the
+manifest gives the commit of ``aqm.gds`` as unrecorded. A commit that ends in
+``-dirty`` marks a checkout with uncommitted changes. Views for the chip are
+taken from a clean checkout.
+
+``make VARIANT=base check-handoff`` (or ``VARIANT=ceded``) reads a folder
+back. It holds the files to their sizes and checksums in the manifest and the
+database to its checksum, reads the LEF and the stream in KLayout with the
+technology of the kit, and reads both netlists in Yosys with the SRAMs taken
+from their Liberty models. It reads both SDC views on the netlist in OpenSTA.
+At each corner it times the input and the output with the longest paths
+inside the block (``buf_ready`` and ``drop_buf[2]``) on the Liberty model and
+on the routed database with its SPEF, and the two setup slacks must agree
+within 0.10 ns. ``make signoff`` builds and reads back the folders of both
+revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
+with the typical Liberty model cut in half, on which it must fail.
 
 9. Test
 =======
 
-The block has 8 scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-west edge. Shift runs at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` at
-1, and all ports are then budgeted at 40% of the shift period. In shift,
-``clk`` and ``reg_clk`` must both carry the shift clock, timed as one
-synchronous group. The flops of the ``reg_clk`` domain end one chain behind a
-lockup latch (``sg13g2_dllrq_1``), which absorbs the skew between the two
-trees. The chain order is that of each revision's final netlist.
+The block has full scan in 8 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, both on the west edge. The 5,778 flops are split over the
+chains as listed in the following table, with the same lengths in both
+revisions (run R10).
+
+==================  ===========  ==============================================
+Chains              Flops each   Content
+==================  ===========  ==============================================
+0 and 1             723          ``clk`` flops
+2, 3, 4, 6 and 7    722          ``clk`` flops
+5                   722          590 ``clk`` flops, the lockup latch and the 132
+                                 ``reg_clk`` flops
+==================  ===========  ==============================================
+
+The lockup latch (``sg13g2_dllrq_1``) is transparent while ``clk`` is low and
+holds the last ``clk`` bit for half a cycle, so a skew between the two trees
+cannot cause a hold race in shift. The chains are stitched by location, and
+their order is that of the final netlist of each revision, which the flow
+also writes to ``build/<revision>/reports/scan_chains.txt``.
+
+Shift runs at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` at 1. Both
+``clk`` and ``reg_clk`` must carry the shift clock. The shift constraints time
+them as one synchronous group with no offset between the two pins, so the top
+must bring both to the pins from one tester source with matched arrival. An
+offset between them at the pins comes out of the hold margin of the paths
+between the two clocks. The project's scan shift simulation passed through
+all eight chains on the final base netlist, 803 shift cycles with no SRAM
+enabled (run R10), and on the ceded revision in run R08.
 
 In ``test_mode`` the reset synchronisers are bypassed, so that ``rst_n`` and
-``reg_rst_n`` act directly from the tester. During shift both ports of every
-SRAM are disabled. The BIST ports of the macros are tied off inside the block,
-and the memories are not tested through these ports.
+``reg_rst_n`` act directly from the tester. During shift both ports of each
+SRAM are disabled and the clock gates pass the clock. The BIST ports of the
+macros are tied off inside the block, so the memories cannot be tested
+through the ports of the block.
+
+10. Not checked
+===============
+
+The items that the records leave unchecked or unmeasured are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - State
+   * - SRAM layouts
+     - The 16 SRAMs are black boxes in DRC and LVS. Their layouts come from
+       the kit and are merged into the stream as they are.
+   * - Fill and density
+     - The layout holds standard-cell filler only, with no metal fill on
+       Metal1 to Metal5 or TopMetal1 and no Activ or GatPoly fill. The
+       density rules of the kit's DRC deck, for the active, gate poly and
+       metal layers, were not run (run R08). Fill and the density check over
+       the block therefore remain to be done in the chip layout.
+   * - SRAM timing
+     - Timing into and out of the SRAMs rests on the Liberty models of the
+       kit, which are abstracts, and any figure that rests on them is marked
+       as an estimate. The fast SRAM model of the kit is characterised at
+       -55 C, against -40 C for the standard cells. No path behind the port
+       budgets of section 2 passes through an SRAM, since each port meets a
+       flop.
+   * - Base DRC
+     - The DRC of the final base database (after the setup ECO) did not end
+       in run R10, so that run gives no verdict. Run R08 found no marker on
+       an earlier database.
+   * - Ceded revision
+     - Not signed off. The trial of run R10 missed setup by 0.166 ns on 65
+       endpoints and the capacitance limit on one pin (302.2 fF against
+       300 fF), left 5 router markers at the pin edge of ``u_sched1``, and
+       stopped in its setup ECO. Only its slack, electrical and parasitics
+       groups were signed off. Its DRC, LVS, static drop, clock and scan
+       figures date from run R08.
+   * - One commit
+     - Neither revision has been built whole on one commit. The placement
+       does not repeat exactly at a fixed thread count (base setup after
+       placement -0.100 ns and -0.260 ns in two runs of R10), so the release
+       run can differ from the figures here.
+   * - Power grid
+     - Only static drop was analysed, with the TopMetal2 straps at the
+       positions of section 6. Other offsets at the same pitch, dynamic drop
+       and electromigration were not analysed. The power of the base
+       revision in run R10 was not recorded.
+   * - Budget reference
+     - The constraints take the mean arrival over all registers of a clock,
+       not over the port registers alone. The difference between the two has
+       not been measured.
+   * - Pin tables and hand-off
+     - ``make check-pins``, ``make handoff`` and ``make check-handoff`` are
+       newer than run R10 and have no recorded result.
