@@ -96,8 +96,8 @@ proc route_eco {options} {
 
 # The resizer stops with RSZ-0074 where it cannot build a net's tree from its
 # global route (ceded trial, run R10: u_dequeue.rd2_pkt[0], whose route
-# reached 1 of its 2 pins, also on a fresh global route). Such a net is left
-# as it is for this repair and the repair starts again.
+# reached 1 of its 2 pins, also on a fresh global route). Such a net and its
+# cells are left as they are for this repair, and the repair starts again.
 proc repair_setup_eco {} {
   global block eco_setup_margin
   set held {}
@@ -112,15 +112,24 @@ proc repair_setup_eco {} {
     if {![regexp {RSZ-0074\].* net '([^']+)'} $repair_log -> name] || [set net [$block findNet $name]] eq "NULL"} {
       error "repair_timing stopped: $message"
     }
+    # The cells on the net are held too: a pin swap on one of its loads
+    # would disconnect a pin of the held net (ODB-0372, ceded, run R12).
     $net setDoNotTouch 1
     lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
     puts "eco_setup: attempt $attempt stopped on net $name, held for this repair"
   }
   if {$failed} {
     error "repair_timing stopped ten times"
   }
-  foreach net $held {
-    $net setDoNotTouch 0
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
 
