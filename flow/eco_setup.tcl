@@ -96,41 +96,24 @@ proc route_eco {options} {
 
 # The resizer stops with RSZ-0074 where it cannot build a net's tree from its
 # global route (ceded trial, run R10: u_dequeue.rd2_pkt[0], whose route
-# reached 1 of its 2 pins, also on a fresh global route). Such a net and its
-# cells are left as they are for this repair, and the repair starts again.
+# reached 1 of its 2 pins, also on a fresh global route). Holding each such
+# net and repairing again did not converge on the ceded build of run R12
+# (ten nets in turn, -0.62 to -0.44 ns), so the repair then goes on without
+# buffering: sizing, pin swaps and cloning only.
 proc repair_setup_eco {} {
-  global block eco_setup_margin
-  set held {}
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    set failed [catch {tee -quiet -variable repair_log \
-      [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]} message]
-    if {!$failed} {
-      puts -nonewline $repair_log
-      break
-    }
-    puts -nonewline [regsub -all -line {^\[ERROR (RSZ-0074)\]} $repair_log {eco_setup: resizer refused (\1):}]
-    if {![regexp {RSZ-0074\].* net '([^']+)'} $repair_log -> name] || [set net [$block findNet $name]] eq "NULL"} {
-      error "repair_timing stopped: $message"
-    }
-    # The cells on the net are held too: a pin swap on one of its loads
-    # would disconnect a pin of the held net (ODB-0372, ceded, run R12).
-    $net setDoNotTouch 1
-    lappend held $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
-    }
-    puts "eco_setup: attempt $attempt stopped on net $name, held for this repair"
+  global eco_setup_margin
+  set options [list -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal]
+  set failed [catch {tee -quiet -variable repair_log [list repair_timing {*}$options]} message]
+  if {!$failed} {
+    puts -nonewline $repair_log
+    return
   }
-  if {$failed} {
-    error "repair_timing stopped ten times"
+  puts -nonewline [regsub -all -line {^\[ERROR (RSZ-0074)\]} $repair_log {eco_setup: resizer refused (\1):}]
+  if {![string match "*RSZ-0074*" $repair_log]} {
+    error "repair_timing stopped: $message"
   }
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
+  puts "eco_setup: repair goes on without buffering"
+  repair_timing {*}$options -skip_buffering
 }
 
 # ----------------------------------------------------------------------------
