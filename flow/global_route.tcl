@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]
     odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]
   }
+  # Global route only: the detailed router follows the guides, and an
+  # obstruction under the macro grid's straps would read as a short.
+  set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  foreach layer_name $macro_blocked_layers {
+    set_global_routing_region_adjustment $area -layer $layer_name -adjustment 1.0
+  }
 }
 
 # ----------------------------------------------------------------------------

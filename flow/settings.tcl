@@ -255,6 +255,13 @@ set grt_setup_margin         0.30
 # Routing layers blocked in the gap between the rows and the macros
 set macro_gap_blocked_layers {Metal4}
 
+# Signal layers left out of the global route over the macros. Metal5 is
+# free there between the macro grid's straps, but a wire on it can come down
+# only beyond the macro's ends, since the macro blocks Metal1 to Metal4. A
+# route that left the base build's u_len3 over its pin edge shorted Via4 to
+# the macro's VDD! pin (run R12).
+set macro_blocked_layers     {Metal5}
+
 set antenna_diode            sg13g2_antennanp
 set antenna_iterations       2
 set antenna_ratio_margin     30
