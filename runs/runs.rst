@@ -29,6 +29,10 @@ R10  base, capture cells, 3 rounds       routed     -0.073    -0.251    +0.035  
 R10  base, with setup ECO (stage 5_6)    routed     +0.058    0.0       +0.035     0         ..     769,108 cells
 R10  ceded, trial, global route 0.4/0.3  routed     -0.166    -4.849    +0.032     0         ..     ..
 R11  survivor 14, equivalence proof      RTL        ..        ..        ..         ..        ..     ..
+R12  base, empty build folder            routed     +0.113    0.0       +0.002     0         0      787,872 cells
+R12  ceded, same build                   routed     -0.591    -67.45    +0.043     0         ..     791,271 cells
 ===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
 Each run has a record in this folder whose name starts with its number.
+From R12 on every layout stage runs at 7 threads, which the Makefile pins;
+earlier runs used 7 or 8.
