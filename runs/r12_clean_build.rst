@@ -135,7 +135,8 @@ setup at the slow corner -0.591 ns in func, 259 endpoints, TNS -67.45 ns
 (worst ``u_flow_update.x_hits[0]/Q`` to ``u_scheduler.new_head[28]/D``),
 +1.846 typical and +2.845 fast; shift +18.508 ns or more; hold +0.144,
 +0.099 and +0.043 ns in func, +0.224, +0.109 and +0.043 ns in shift. Routing
-passed (6 of 6 items, no marker at the pin edges). Electrical failed only on
+passed (6 of 6 items, no marker at the pin edges), and so did LVS (11 of 11
+items). Electrical failed only on
 the two pending rows of R10's capacitance pin, which no longer fails; the
 rows are removed.
 
