@@ -41,7 +41,7 @@ Buffers                   2,048
 Egress interfaces         4
 Standard cells            29,323 after synthesis (section 10)
 Memories                  16 two-port SRAM macros, 2.162 mm2
-Base die                  3,030.72 um by 2,022.30 um (section 6.1)
+Base die                  3,029.76 um by 2,022.30 um (section 6.1)
 Signal layers             Metal1 to Metal5
 Supply pins               VDD and VSS on TopMetal1
 Scan                      8 chains
@@ -523,13 +523,13 @@ with the measured values of the first synthesis beside them.
      - about 3,030 um by 2,020 um
      - derived
    * - Base die W by W / 1.5 with core margins of 20.16 um and 22.68 um
-     - 3,030.72 um by 2,022.30 um
+     - 3,029.76 um by 2,022.30 um
      - floorplan
    * - Ceded die, 0.94 W by W / 1.5
-     - 2,848.80 um by 2,022.30 um
+     - 2,847.84 um by 2,022.30 um
      - floorplan
    * - Ceded core
-     - 2,808.48 um by 1,976.94 um
+     - 2,807.52 um by 1,976.94 um
      - floorplan
    * - Strip, 0.06 W
      - 181.92 um
@@ -574,10 +574,10 @@ East clearance to the ceded east edge         20
 Total                                         2,769.08
 ============================================  ===========
 
-The ceded core must be at least 2,790 um wide, which keeps about 20 um in hand
-over the row. From the measured area it is 2,808.48 um wide. The west gap and
+The ceded core must be at least 2,790 um wide, which keeps about 17 um in hand
+over the row. From the measured area it is 2,807.52 um wide. The west gap and
 the east clearance are fixed, and the corridor takes the rest of the width,
-307.16 um. If the 48% outline ever comes out
+288.44 um. If the 48% outline ever comes out
 narrower than 2,790 um, the macro arrangement changes and the utilisation
 stays at 48%.
 
@@ -643,8 +643,9 @@ and ``VSS!`` to ``VSS``. TopMetal2 is left to the top.
 
 The static drop must stay within 3% of the supply on each rail. Each rail is
 fed at the crossings of its TopMetal1 straps with the straps of the top on
-TopMetal2, at the pitch given in the integration notes, section 6. At an
-estimated supply current of about 100 mA the drop is expected under 1%.
+TopMetal2, at the pitch given in the integration notes, section 6. In run R12 the
+base revision dropped 0.758 mV on ``VDD`` and 0.698 mV on ``VSS`` (0.06%)
+at 62.6 mW.
 
 7. Timing budgets
 =================
