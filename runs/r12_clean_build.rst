@@ -130,7 +130,9 @@ corner, and R10's +0.035 ns are removal checks from ``reg_rst_n`` at
 ``u_reg_reset.stage1`` and ``stage2``, the register-port reset synchroniser,
 not a data synchroniser input.
 
-Ceded, whole sign-off of the same build, reported while its DRC still ran:
+Ceded, whole sign-off of the same build, ``SIGNOFF FAIL aqm-ceded (not
+signed off): 26 passed; failed: electrical, record; open: slack``. DRC passed
+(3 of 3 items, 93 minutes). Figures:
 setup at the slow corner -0.591 ns in func, 259 endpoints, TNS -67.45 ns
 (worst ``u_flow_update.x_hits[0]/Q`` to ``u_scheduler.new_head[28]/D``),
 +1.846 typical and +2.845 fast; shift +18.508 ns or more; hold +0.144,
@@ -138,7 +140,8 @@ setup at the slow corner -0.591 ns in func, 259 endpoints, TNS -67.45 ns
 passed (6 of 6 items, no marker at the pin edges), and so did LVS (11 of 11
 items). Electrical failed only on
 the two pending rows of R10's capacitance pin, which no longer fails; the
-rows are removed.
+rows are removed. Record failed on 3 of 18 figures that moved from R08's
+(setup slack among them).
 
 Own checks on both builds: xcheck, check-floorplan, scan-sim, check-clock,
 check-pins, the revision comparison and the hand-off reading check passed,

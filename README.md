@@ -17,8 +17,9 @@ clone with an empty build folder, at 7 threads each; its databases are those of 
 from ad67dc6 to 9053ca4 before stage 5_3 and to d3b4893 before the ceded stage 5_6, each time ahead of the
 stage whose script changed). The base revision passed 27 sign-off groups, DRC among them, and failed routing and
 LVS on one short at the pin edge of `u_len3`: `SIGNOFF FAIL aqm-base (not signed off): 27 passed; failed:
-routing, lvs`. The ceded revision came to -0.591 ns of setup on 259 endpoints, with routing and LVS clean (its DRC had not
-ended when this was written). Both misses stand in signoff/pending. Commit 478d5f5, after R12, takes the macros out of the
+routing, lvs`. The ceded revision came to -0.591 ns of setup on 259 endpoints, with routing, LVS and DRC clean:
+`SIGNOFF FAIL aqm-ceded (not signed off): 26 passed; failed: electrical, record; open: slack` (electrical on two
+stale pending rows from R10, since removed; record on figures that moved from R08's). Both misses stand in signoff/pending. Commit 478d5f5, after R12, takes the macros out of the
 global route on Metal5, the cause of the short; it has not yet been routed in detail.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
@@ -70,7 +71,7 @@ Figures come from the runs named (records in runs/). R12 is the build described 
 | Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (its two rows left from R10 removed) | R12 sign-off |
 | Static IR drop | 3% per rail | base 0.06% on VDD and VSS (worst 0.758 and 0.698 mV), fed at 800 and 760 top-level strap crossings | R12 sign-off |
 | Routing | no violation, open or short | base **1 short** at the pin edge of `u_len3` (open); ceded passed, 6 of 6 items | R12 sign-off |
-| DRC | clean, no waiver | base 0 violations, 3 of 3 items (SRAMs as the kit's black boxes, density not checked); ceded not ended | R12 sign-off |
+| DRC | clean, no waiver | base 0 violations, 3 of 3 items (SRAMs as the kit's black boxes, density not checked); ceded 0 violations, 3 of 3 items | R12 sign-off |
 | LVS | clean | base **1 short** (the routing short, open); ceded clean, 11 of 11 items (SRAMs as the kit's black boxes) | R12 sign-off |
 | Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R12 own check |
 
