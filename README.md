@@ -47,7 +47,9 @@ Open, in order:
 
 ## Targets and results
 
-Figures come from the runs named (records in runs/). R12 is the build described above.
+Figures come from the runs named (records in runs/). R12 is the build described above: its databases are those
+of commit d3b4893, and its sign-off and own checks ran on that commit. R11 ran on commit 17c9d9b, R07 and R08
+on commits 2e48247 and dc75d0d.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
