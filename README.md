@@ -48,8 +48,8 @@ Open, in order:
 ## Targets and results
 
 Figures come from the runs named (records in runs/). R12 is the build described above: its databases are those
-of commit d3b4893, and its sign-off and own checks ran on that commit. R11 ran on commit 17c9d9b, R07 and R08
-on commits 2e48247 and dc75d0d.
+of commit d3b4893, and its sign-off and own checks ran on that commit. R11 ran on commit 17c9d9b, R08
+on commits 2e48247 and dc75d0d, and earlier runs name theirs in their records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
