@@ -248,9 +248,17 @@ set grt_layer_adjustments    {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set grt_iterations           50
 
 # Setup margin of the repair on global-route wires. At the worst 100
-# endpoints the extracted slack after detailed routing was 0.36 ns below the
-# global-route estimate on average in run R10.
-set grt_setup_margin         0.30
+# endpoints the extracted slack after detailed routing was below the
+# global-route estimate by 0.36 ns on average in run R10, and by 0.41 ns
+# (base; largest 0.64) and 0.645 ns (ceded; largest 0.91) in run R12, whose
+# repair reached its margin of 0.30 ns in both revisions. Part of the gap is
+# wire capacitance (extracted over estimated wire load at the slow corner,
+# ceded R12, every fifth signal net: 1.10 on nets of 10 to 30 fF, 1.06 to
+# 1.07 above), part the capture clock (0.13 ns less insertion extracted than
+# estimated on the worst path), the rest slew carried along 20 to 25 stages.
+# The margin covers the measured gap, so that the rounds after detailed
+# routing start near zero instead of 0.4 to 0.6 ns below it.
+set grt_setup_margin         0.80
 
 # Routing layers blocked in the gap between the rows and the macros
 set macro_gap_blocked_layers {Metal4}
