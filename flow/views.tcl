@@ -13,7 +13,26 @@ file mkdir $views
 read_db $::env(IN_DB)
 read_kit $corner
 set ::clock_tree_built 1
-read_constraints
+
+# The timing model is written from the constraints without their input
+# drivers: write_timing_model counts the clock port's driving cell into
+# every arc, so that a top reading the model would see hold about 25 ps
+# better than flat timing ('signoff help closing'). The drivers are added
+# back after the model, for the written SDC.
+set sdc_file [open constraints/func.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set drivers [regexp -all -line -inline {^set_driving_cell .*$} $sdc_text]
+if {[llength $drivers] == 0} {
+  puts "\[ERROR\] views: no set_driving_cell in constraints/func.sdc"
+  exit 1
+}
+set model_sdc $views/model_$corner.sdc
+set sdc_file [open $model_sdc w]
+puts -nonewline $sdc_file [regsub -all -line {^set_driving_cell .*$} $sdc_text {# (input driver left out for the timing model)}]
+close $sdc_file
+read_constraints $model_sdc
+file delete $model_sdc
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -29,6 +48,10 @@ read_spef $views/${top_module}_$corner.spef
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$corner.lib
+
+foreach driver $drivers {
+  eval $driver
+}
 
 # ----------------------------------------------------------------------------
 # Corner-free views
