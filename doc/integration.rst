@@ -459,7 +459,11 @@ following table.
      - ..
 
 Each Liberty model is written in a session with only its own corner loaded,
-so that it holds only the delays of that corner. The SDC views keep the
+so that it holds only the delays of that corner, and from the constraints
+without their input driving cells: OpenROAD's ``write_timing_model`` counts
+the clock port's driving cell into every arc, which added 20 ps to each
+clock-to-output arc of the fast model of run R12 (base) and would show hold
+at the top better than flat timing does. The SDC views keep the
 driving cell and load of the constraints (section 2), which the drivers and
 loads of the top replace in chip-level timing. Like the cell models of the
 kit, neither netlist has supply connections, and the kit has no tap cells.
