@@ -143,6 +143,28 @@ proc timing_met {} {
   return 1
 }
 
+# The resizer stops with RSZ-0074 where it cannot build a changed net's tree
+# from its global route (base, run R13, round 3: net14911, whose route
+# reached 1 of its 2 pins, in the repair of slew after setup repair; the
+# same refusal as in stage 5_6). A refused repair ends there: what it has
+# changed stays and is routed with the round, and what it left goes to the
+# next round or to stages 5_5 and 5_6. A refused setup repair is made again
+# without buffering. Returns 1 on a refusal, 0 otherwise; any other error
+# stops the stage.
+proc repair_refused {args} {
+  set failed [catch {tee -quiet -variable repair_log [list {*}$args]} message]
+  if {!$failed} {
+    puts -nonewline $repair_log
+    return 0
+  }
+  puts -nonewline [regsub -all -line {^\[ERROR (RSZ-0074)\]} $repair_log {route_repair: resizer refused (\1):}]
+  if {![string match "*RSZ-0074*" "$repair_log $message"]} {
+    error "[lindex $args 0] stopped: $message"
+  }
+  puts "route_repair: [lindex $args 0] refused (RSZ-0074), the round goes on"
+  return 1
+}
+
 set eco_report    $report_dir/drt_violations_eco.rpt
 set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
 set current $::env(IN_DB)
@@ -163,11 +185,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # crashes the resizer on read parasitics, so it is skipped.
   global_route -start_incremental
   if {$mode eq "func"} {
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_refused repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    if {[repair_refused repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+           -skip_buffer_removal]} {
+      repair_refused repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffer_removal -skip_buffering
+    }
+    repair_refused repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  repair_refused repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   global_connect
   detailed_placement
   check_placement -verbose
