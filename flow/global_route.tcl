@@ -46,8 +46,13 @@ foreach inst [$block getInsts] {
   }
   # Global route only: the detailed router follows the guides, and an
   # obstruction under the macro grid's straps would read as a short.
-  set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  # The area reaches one tile beyond each edge of the macro, within the
+  # core (settings.tcl, macro_blocked_margin).
+  set core [$block getCoreArea]
+  set area [list [expr {max([$box xMin] / double($dbu) - $macro_blocked_margin, [$core xMin] / double($dbu))}] \
+              [expr {max([$box yMin] / double($dbu) - $macro_blocked_margin, [$core yMin] / double($dbu))}] \
+              [expr {min([$box xMax] / double($dbu) + $macro_blocked_margin, [$core xMax] / double($dbu))}] \
+              [expr {min([$box yMax] / double($dbu) + $macro_blocked_margin, [$core yMax] / double($dbu))}]]
   foreach layer_name $macro_blocked_layers {
     set_global_routing_region_adjustment $area -layer $layer_name -adjustment 1.0
   }

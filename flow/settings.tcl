@@ -270,6 +270,19 @@ set macro_gap_blocked_layers {Metal4}
 # the macro's VDD! pin (run R12).
 set macro_blocked_layers     {Metal5}
 
+# The global router's tiles (15 Metal2 pitches, 7.2 um) do not follow the
+# macro edges, and a tile that the edge crosses kept its Metal5 capacity. In
+# run R13 (base) two nets ran on Metal5 in the tile row across the pin edge
+# of row B (1231.2 to 1238.4 um, edge at 1232.81 um); the detailed router
+# put them on tracks over the macro and jogged on Metal4 through the macro's
+# obstruction and the blocked gap, 20 markers that its iterations did not
+# clear. The blocked area therefore reaches one tile beyond each macro edge.
+# Metal5 guides over a macro at global route, base R13 placement: 92 on 73
+# nets as before; 13 on 13 nets, all in tiles across a macro's east or west
+# end, with the margin on the north and south edges only; the east and west
+# edges got the margin too.
+set macro_blocked_margin     7.2
+
 set antenna_diode            sg13g2_antennanp
 set antenna_iterations       2
 set antenna_ratio_margin     30
