@@ -64,29 +64,43 @@ puts "eco_slew: [llength $violators] pins over the slew limit: $violators"
 # mostly SRAM inputs with their limit of 0.6 ns. A buffer beside such a load
 # pin drives only the last short wire, and the slack on these paths is large.
 # A driver pin over the limit is left to sign-off with a warning.
-set eco_buffer sg13g2_buf_4
-global_route -start_incremental
-set changed {}
-set count 0
-foreach name $violators {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-    puts "\[WARNING\] eco_slew: $name is not a load pin, left as it is"
-    continue
+#
+# A buffer's input pin and the new route of its net can put another load of
+# the same net over the limit (ceded, run R13: after buffers at four pins,
+# u_len3's B_ADDR[3] came to 0.608 ns against 0.595 ns). Each pass therefore
+# extracts the routed result and buffers what is still over, up to
+# eco_slew_passes passes.
+set eco_buffer      sg13g2_buf_4
+set eco_slew_passes 3
+set eco_report      $report_dir/drt_violations_eco_slew.rpt
+set written 0
+for {set pass 1} {$pass <= $eco_slew_passes && [llength $violators] > 0} {incr pass} {
+  global_route -start_incremental
+  set changed {}
+  set count 0
+  set prefix [expr {$pass == 1 ? "eco_slew" : "eco_slew$pass"}]
+  foreach name $violators {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      puts "\[WARNING\] eco_slew: $name is not a load pin, left as it is"
+      continue
+    }
+    set net  [$iterm getNet]
+    set box  [$iterm getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $eco_buffer -net [$net getName] -load_pins [get_pins $name] \
+      -location [list $x $y] -buffer_name ${prefix}_$safe -net_name ${prefix}_net_$safe
+    lappend changed [$net getName] ${prefix}_net_$safe
+    incr count
   }
-  set net  [$iterm getNet]
-  set box  [$iterm getBBox]
-  set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-  insert_buffer -buffer_cell $eco_buffer -net [$net getName] -load_pins [get_pins $name] \
-    -location [list $x $y] -buffer_name eco_slew_$safe -net_name eco_slew_net_$safe
-  lappend changed [$net getName] eco_slew_net_$safe
-  incr count
-}
-puts "eco_slew: $count buffers inserted"
+  puts "eco_slew: pass $pass, $count buffers inserted"
+  if {$count == 0} {
+    global_route -end_incremental
+    break
+  }
 
-if {$count > 0} {
   global_connect
   detailed_placement
   check_placement -verbose
@@ -101,7 +115,6 @@ if {$count > 0} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco_slew.rpt
 
-  set eco_report $report_dir/drt_violations_eco_slew.rpt
   detailed_route -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report
   set antenna_rounds 0
   while {[check_antennas -report_file $report_dir/antenna_eco_slew.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
@@ -110,16 +123,23 @@ if {$count > 0} {
     detailed_route -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report
     incr antenna_rounds
   }
-} else {
-  global_route -end_incremental
+  write_db $::env(OUT_DB)
+  set written 1
+  read_extracted $::env(OUT_DB)
+  set violators [slew_violators $report_dir/eco_slew_pass$pass.txt]
+  puts "eco_slew: pass $pass, [llength $violators] pins over the slew limit after: $violators"
 }
-write_db $::env(OUT_DB)
+if {!$written} {
+  write_db $::env(OUT_DB)
+}
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-read_extracted $::env(OUT_DB)
+if {!$written} {
+  read_extracted $::env(OUT_DB)
+}
 set left [slew_violators $report_dir/eco_slew_after.txt]
 set table $report_dir/eco_slew_timing.txt
 set out [open $table w]

@@ -31,8 +31,13 @@ R10  ceded, trial, global route 0.4/0.3  routed     -0.166    -4.849    +0.032  
 R11  survivor 14, equivalence proof      RTL        ..        ..        ..         ..        ..     ..
 R12  base, empty build folder            routed     +0.113    0.0       +0.002     0         0      787,872 cells
 R12  ceded, same build                   routed     -0.591    -67.45    +0.043     0         ..     791,271 cells
+R13  base, margin 0.8, stopped in 5_3    routed     +0.228    0.0       +0.051     0         ..     ..
+R13  ceded, margin 0.8                   routed     +0.155    0.0       +0.045     0         0      792,130 cells
+R14  base, Metal5 edge tiles blocked     routed     +0.126    0.0       +0.028     0         ..     ..
 ===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
-Each run has a record in this folder whose name starts with its number.
+Each run has a record in this folder whose name starts with its number
+(R14 is in R13's record). R13 base and R14 base figures are the flow's own
+extraction, not sign-off.
 From R12 on every layout stage runs at 7 threads, which the Makefile pins;
 earlier runs used 7 or 8.

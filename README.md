@@ -12,15 +12,21 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit 496c66d. Run R12 built both revisions side by side in a fresh
-clone with an empty build folder, at 7 threads each; its databases are those of commit d3b4893 (the clone moved
-from ad67dc6 to 9053ca4 before stage 5_3 and to d3b4893 before the ceded stage 5_6, each time ahead of the
-stage whose script changed). The base revision passed 27 sign-off groups, DRC among them, and failed routing and
-LVS on one short at the pin edge of `u_len3`: `SIGNOFF FAIL aqm-base (not signed off): 27 passed; failed:
-routing, lvs`. The ceded revision came to -0.591 ns of setup on 259 endpoints, with routing, LVS and DRC clean:
-`SIGNOFF FAIL aqm-ceded (not signed off): 26 passed; failed: electrical, record; open: slack` (electrical on two
-stale pending rows from R10, since removed; record on figures that moved from R08's). Both misses stand in signoff/pending. Commit 478d5f5, after R12, takes the macros out of the
-global route on Metal5, the cause of the short; it has not yet been routed in detail.
+**Not signed off.** The RTL is frozen at commit 496c66d. The latest sign-off of each revision:
+
+- ceded, run R13 (`make signoff` in a fresh clone of 236e957 with an empty build folder; the clone moved to
+  1bdd7ab before ceded stage 5_4, a change that acts only on a resizer refusal, which ceded stage 5_3 did not
+  meet): `SIGNOFF FAIL aqm-ceded (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open:
+  record`. Setup and hold are met at every corner in both modes (func slow +0.155 ns, was -0.591 ns in R12), and
+  slack failed only on its stale pending row. Routing and LVS failed on one short at the pin edge of `u_sched1`;
+  electrical on one SRAM input 13 ps over its slew limit. DRC passed.
+- base, run R12 (commit d3b4893): `SIGNOFF FAIL aqm-base (not signed off): 27 passed; failed: routing, lvs`, one
+  short at the pin edge of `u_len3`. The base build of R13 stopped in stage 5_3 on a resizer refusal (RSZ-0074),
+  which commit 1bdd7ab now handles.
+
+Both shorts come from Metal5 routes in global-route tiles across a macro's pin edge. Commit 237c4bc blocks Metal5
+one tile beyond each macro edge; run R14 built base with it and routed with no marker (setup +0.126 ns on the
+flow's extraction), but was not signed off. The global-route setup margin of 0.80 ns (ad525d0) closed ceded setup.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS for both revisions with every stage
@@ -32,18 +38,16 @@ each revision with its reading check, the integration notes, the own checks, cov
 mutant 14 read as equivalent at the ports (R11).
 
 Open, in order:
-- The global-route estimate is 0.41 ns (base) and 0.65 ns (ceded) optimistic on average at the worst 100
-  endpoints after detailed routing (R12); extracted loads along those paths are 10 to 40% above the estimate.
-- Ceded setup, -0.591 ns after the repair rounds and stage 5_6: the rounds lose ground (-0.438, -0.743,
-  -0.239, -0.620 ns), because new nets are sized on a placement estimate. Part of the `u_dequeue` decision
-  logic lies in band N beside `u_len2`, `u_len3` and the flow window registers, so its worst paths cross the
-  spine twice.
-- The base short at `u_len3` (routing and LVS), with the fix of commit 478d5f5 to be routed.
-- Stage 5_6 meets RSZ-0074 on the ceded database (a net whose route tree the resizer cannot read) and then
-  repairs without buffering.
-- The release run: `make signoff` on one commit from an empty build folder with both revisions passing, then
-  `signoff run --record`, and release 1.0. `runs/signoff.csv` holds R08's figures (base's R12 figures lay
-  within its bounds).
+- The release run on one commit (237c4bc or later): `make signoff` from an empty build folder with both
+  revisions passing, then `signoff run --record`, the `--release` runs and release 1.0. `runs/signoff.csv` holds
+  R08's figures; ceded's record items stand in signoff/pending.
+- Routing and LVS: the shorts of R12 base and R13 ceded, whose fix (237c4bc) has routed base clean (R14) but has
+  not run on ceded nor been signed off.
+- Ceded slew at `u_len3/B_ADDR[3]` (R13): stage 5_5 now repeats its buffering; cleared on the R13 database, not
+  yet in a full run.
+- Correlation: the global-route estimate stays 0.37 to 0.46 ns optimistic on average at the worst 100 endpoints
+  (R13, R14); the margin covers it, the estimate is not corrected (runs/r13_margin_trial.rst).
+- Integration notes and the specification still carry R08 to R12 figures, to be replaced by the release run.
 
 ## Targets and results
 
