@@ -51,7 +51,7 @@ Open, in order:
 
 ## Targets and results
 
-Figures come from the runs named (records in runs/). R12 is the build described above: its databases are those
+Figures come from the runs named (records in runs/). R13 ran on commit 236e957 (ceded from stage 5_4 on 1bdd7ab) and R14 on 237c4bc. R12: its databases are those
 of commit d3b4893, and its sign-off and own checks ran on that commit. R11 ran on commit 17c9d9b, R08
 on commits 2e48247 and dc75d0d, and earlier runs name theirs in their records.
 
@@ -70,13 +70,13 @@ on commits 2e48247 and dc75d0d, and earlier runs name theirs in their records.
 | Placed setup, slow corner, 5% OCV, 0.26 ns | within 5% of the period (-0.43 ns) | 0.000 ns base, -0.052 ns ceded | R12 placement |
 | Clock insertion delay, every corner | 3.0 ns | clk 2.161 ns base, 2.146 ns ceded; reg_clk 2.134 and 2.109 ns (slow, extracted) | R12 own check |
 | Clock skew, every corner | 0.6 ns | clk 0.315 ns base, 0.350 ns ceded; reg_clk 0.078 and 0.033 ns (slow) | R12 own check |
-| Setup, `func`, slow corner | no negative slack | base +0.113 ns; ceded **-0.591 ns**, 259 endpoints (open) | R12 sign-off |
-| Hold, `func`, slow, typical and fast | no negative slack | base +0.170, +0.125, +0.052 ns; ceded +0.144, +0.099, +0.043 ns | R12 sign-off |
-| Setup, `shift` | no negative slack | base +18.097 ns, ceded +18.508 ns or more | R12 sign-off |
-| Hold and removal, `shift` | no negative slack | base +0.147, +0.061, +0.002 ns; ceded +0.224, +0.109, +0.043 ns (slow, typical, fast) | R12 sign-off |
-| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (its two rows left from R10 removed) | R12 sign-off |
+| Setup, `func`, slow corner | no negative slack | base +0.113 ns (R12); ceded +0.155 ns (R13) | R12, R13 sign-off |
+| Hold, `func`, slow, typical and fast | no negative slack | base +0.170, +0.125, +0.052 ns (R12); ceded +0.180, +0.105, +0.056 ns (R13) | R12, R13 sign-off |
+| Setup, `shift` | no negative slack | base +18.097 ns (R12), ceded +18.308 ns (R13) | R12, R13 sign-off |
+| Hold and removal, `shift` | no negative slack | base +0.147, +0.061, +0.002 ns (R12); ceded +0.243, +0.117, +0.045 ns (R13) (slow, typical, fast) | R12, R13 sign-off |
+| Slew and capacitance | Liberty and SDC limits | base met (R12, 19 of 19); ceded **1 SRAM input 13 ps over** (R13, open) | R12, R13 sign-off |
 | Static IR drop | 3% per rail | base 0.06% on VDD and VSS (worst 0.758 and 0.698 mV), fed at 800 and 760 top-level strap crossings | R12 sign-off |
-| Routing | no violation, open or short | base **1 short** at the pin edge of `u_len3` (open); ceded passed, 6 of 6 items | R12 sign-off |
+| Routing | no violation, open or short | base **1 short** at the pin edge of `u_len3` (R12, open); ceded **1 short** at the pin edge of `u_sched1` (R13, open); base R14 no marker (flow's report) | R12, R13 sign-off, R14 |
 | DRC | clean, no waiver | base 0 violations, 3 of 3 items (SRAMs as the kit's black boxes, density not checked); ceded 0 violations, 3 of 3 items | R12 sign-off |
 | LVS | clean | base **1 short** (the routing short, open); ceded clean, 11 of 11 items (SRAMs as the kit's black boxes) | R12 sign-off |
 | Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R12 own check |
