@@ -14,9 +14,9 @@ west edge. It is delivered in two outline revisions, ``base`` and ``ceded``
 (section 5). The ports and their behaviour are defined in the interface
 specification, and the design behind them in the design specification.
 
-Measured figures in these notes name the run that gave them (R08 or R10).
-The release run, which builds both revisions from one commit, will replace
-them.
+Measured figures in these notes come from run R15, in which ``make signoff``
+built both revisions from one synthesised netlist on commit fc3d5b3, from an
+empty build folder, and signed them off. A figure from another run names it.
 
 1. Connections
 ==============
@@ -185,25 +185,25 @@ delay of ``clk`` (the design specification, section 5.5). The corners are
 those of the kit: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C).
 
-The insertion delays measured by the project's clock script on the final
-database with extracted wires are listed in the following table. The base
-figures come from run R10 and the ceded ones from run R08.
+The insertion delays measured by the project's clock check
+(``make check-clock``) on the final database of each revision with extracted
+wires in run R15 are listed in the following table.
 
 =========  ====  =========  =======  =======  =======  ========
 Revision   Run   Clock      Corner   Min ns   Max ns   Skew ns
 =========  ====  =========  =======  =======  =======  ========
-base       R10   clk        slow     1.845    2.127    0.282
-base       R10   clk        typ      1.174    1.393    0.219
-base       R10   clk        fast     0.802    0.972    0.170
-base       R10   reg_clk    slow     2.043    2.113    0.070
-base       R10   reg_clk    typ      1.277    1.331    0.054
-base       R10   reg_clk    fast     0.869    0.915    0.046
-ceded      R08   clk        slow     1.791    2.101    0.310
-ceded      R08   clk        typ      1.148    1.386    0.238
-ceded      R08   clk        fast     0.786    0.968    0.182
-ceded      R08   reg_clk    slow     2.066    2.127    0.061
-ceded      R08   reg_clk    typ      1.291    1.340    0.050
-ceded      R08   reg_clk    fast     0.878    0.921    0.043
+base       R15   clk        slow     1.829    2.161    0.332
+base       R15   clk        typ      1.167    1.422    0.255
+base       R15   clk        fast     0.797    0.996    0.199
+base       R15   reg_clk    slow     2.064    2.145    0.081
+base       R15   reg_clk    typ      1.285    1.344    0.060
+base       R15   reg_clk    fast     0.871    0.918    0.046
+ceded      R15   clk        slow     1.790    2.150    0.360
+ceded      R15   clk        typ      1.144    1.394    0.249
+ceded      R15   clk        fast     0.782    0.955    0.173
+ceded      R15   reg_clk    slow     2.078    2.108    0.030
+ceded      R15   reg_clk    typ      1.297    1.320    0.023
+ceded      R15   reg_clk    fast     0.880    0.899    0.019
 =========  ====  =========  =======  =======  =======  ========
 
 The top plans its clock tree with 3.0 ns for this block. For the final tree
@@ -234,7 +234,7 @@ can take either while the floorplan of the Wi-Fi MAC offload to the east is
 settled. The ceded revision is the base revision less a strip of 6% of the
 base width on the east side. Both share the die origin at the south-west
 corner, the height, the west edge and the macro positions. The measured
-outlines of run R10 are listed in the following table. They agree with the
+outlines of run R15 are listed in the following table. They agree with the
 outline report of each build, the LEF abstracts and the headers of the pin
 tables.
 
@@ -496,7 +496,7 @@ with the typical Liberty model cut in half, on which it must fail.
 The block has full scan in 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the west edge. The 5,778 flops are split over the
 chains as listed in the following table, with the same lengths in both
-revisions (run R10).
+revisions (run R15).
 
 ==================  ===========  ==============================================
 Chains              Flops each   Content
@@ -519,8 +519,8 @@ them as one synchronous group with no offset between the two pins, so the top
 must bring both to the pins from one tester source with matched arrival. An
 offset between them at the pins comes out of the hold margin of the paths
 between the two clocks. The project's scan shift simulation passed through
-all eight chains on the final base netlist, 803 shift cycles with no SRAM
-enabled (run R10), and on the ceded revision in run R08.
+all eight chains on the final netlists of both revisions, 803 shift cycles
+with no SRAM enabled (run R15).
 
 In ``test_mode`` the reset synchronisers are bypassed, so that ``rst_n`` and
 ``reg_rst_n`` act directly from the tester. During shift both ports of each

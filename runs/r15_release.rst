@@ -1,0 +1,76 @@
+.. ==========================================================================
+.. r15_release.rst: make signoff of both revisions from one commit
+.. ==========================================================================
+
+=====================================================
+R15 Release build: both revisions from one commit
+=====================================================
+
+Run R15 ran ``make signoff`` in a fresh clone of commit fc3d5b3 with an empty
+build folder, on a machine of 15 cores and 47 GiB: synthesis once, the two
+revisions side by side at 7 threads each (pinned in the Makefile), then both
+sign-offs (``-j 7`` each) in the background while the own checks and the
+hand-off folders ran. Commit fc3d5b3 differs from the last flow change
+(22e8019) only in ``signoff/pending`` and the records. The full output of the
+run is summarised in ``runs/r15_excerpts.txt``, written by
+``flow/release_record.py`` from the build folder.
+
+Repeatability
+=============
+
+The machine was a new one, with none of the earlier build folders. Stage 4_1
+(clock tree) wrote the same databases as R12 and R13 (sha256 of
+``4_1_cts.odb``: base 29f76593d844, ceded 1a2d9c4c2f3c), and the base revision gave
+the same figures as R14 on commit 237c4bc in the two reports that R14
+recorded: the correlation report (0.461 ns mean and 0.684 ns largest
+difference at the worst 100 endpoints) and the report after the repair
+rounds (setup +0.126 ns, hold +0.156 ns slow and +0.028 ns fast).
+
+Setup through the flow
+======================
+
+Slow corner, ``func``, on the flow's extraction (the first row after the
+global route is the extraction of the detailed route; each round repairs on
+extracted wires and routes again):
+
+=======================  ==============  ==============  ==============
+Step                     R15 base        R15 ceded       R13 ceded
+=======================  ==============  ==============  ==============
+Global route (est.)      +0.534          +0.608          +0.388
+After detailed route     -0.041          -0.027          +0.044
+After round 1            +0.073          -0.309          -0.093
+After round 2            +0.126          -0.153          +0.154
+After round 3            +0.126          -0.157          +0.154
+Stage 5_6 (setup ECO)    nothing to do   -0.110          nothing to do
+=======================  ==============  ==============  ==============
+
+Correlation at the worst 100 endpoints (global-route estimate against the
+extraction of the detailed route): base 0.461 ns mean and 0.684 ns largest
+difference, ceded 0.493 ns and 0.847 ns; every endpoint differs by more than
+0.2 ns. The 0.80 ns margin of the repair at global route covers the mean, not
+the spread.
+
+Ceded: the first repair round on extracted wires took the slack from -0.027
+to -0.309 ns (TNS -0.051 to -21.58 ns). The round repairs the endpoints it
+sees and routes the changed nets again, and the reroute moves neighbouring
+wires, so the next extraction finds other endpoints short. Rounds 2 and 3
+came back to -0.153 and -0.157 ns. Stage 5_6 then started on 107 endpoints;
+its repair was refused at ``net14596`` (RSZ-0074: the net's global route
+reached 1 of its 2 pins), went on without buffering, and after its ECO route
+and a fresh extraction read -0.110 ns on 7 endpoints (TNS -0.564 ns).
+
+The worst ceded path at sign-off runs from ``u_flow_update.x_hits[0]`` to
+``u_scheduler.new_head[1]``: 7.84 ns of data arrival after a clock arrival of
+1.95 ns, through about 40 cells, of which the longest wires are the nets of
+``place14758`` (145 fF) and ``place14344`` (132 fF). It is a path of logic
+depth in the flow and scheduler units (the hit of the forwarding window
+selects the new head of a list), not the decision class of R10.
+
+Trial, not part of the release build: stage 5_6's script run once more on the
+ceded 5_6 database (4 threads, a separate build folder) met the same refusal
+at ``net14596`` and ended at -0.072 ns (TNS -0.267 ns) after its ECO route
+and extraction. A repeated setup ECO gains about a third of the miss a pass,
+so three passes would leave about -0.03 ns; it is not adopted, since the
+cause is the round that lost 0.28 ns.
+
+@@VERDICTS@@
