@@ -34,7 +34,7 @@ section 9.2, and their results are recorded with the runs.
        that uses up its deficit is refilled and rotated in the same update,
        and a flow that empties on the new list is tagged old-empty with its
        round instead of being linked.
-     - Bench run ``sparse``
+     - Bench run ``sparse`` (passed, run R15 sign-off)
    * - O2
      - Flow 37 has emptied on the new list of interface 0 and stands in its
        old list when a packet of interface 1 hashes to it. Relinking the flow
@@ -44,20 +44,21 @@ section 9.2, and their results are recorded with the runs.
      - No empty flow is linked (O1), and a flow may move to the list of
        another interface (L1). At an old-empty flow, a packet of another
        interface finds the flow idle.
-     - Bench run ``collide``
+     - Bench run ``collide`` (passed, run R15 sign-off)
    * - O3
      - A time unit of 1 us is 116.67 cycles. An integer prescaler makes it
        1.0034 us, and every CoDel time runs 0.3% long.
      - Low
      - The time unit is a host-set number of cycles, 1,024 by default
        (8.78 us).
-     - Bench run ``wrap``, time stamps of the model against the cycle count
+     - Bench run ``wrap``, time stamps of the model against the cycle
+       count (passed, run R15 sign-off)
    * - O4
      - The clock was constrained at 8.576 ns, 5 ps longer than one eighth of
        the 933.33 MHz DDR3L-1866 clock.
      - Low
      - ``clk`` is 8.571 ns in the constraints and the limits.
-     - Every timing sign-off run
+     - Every timing sign-off run (run R15: the sign-off reads 8.571 ns)
    * - L1
      - With 100 backlogged flows on interfaces 0, 1 and 3, a new flow of
        interface 2 hashes onto one of them with a probability of about 10%.
@@ -68,7 +69,7 @@ section 9.2, and their results are recorded with the runs.
        of the interface of its head packet. It moves to the old list of
        another interface when a delivery or drop exposes a head for that
        interface.
-     - Bench run ``collide``
+     - Bench run ``collide`` (passed, run R15 sign-off)
    * - L2
      - With 21-bit time stamps in 1 us units (a range of 2.1 s), a flow that
        idles 2.5 s after dropping reads as 0.4 s and re-enters dropping at an
@@ -77,7 +78,7 @@ section 9.2, and their results are recorded with the runs.
      - The default unit is 1,024 cycles (a range of 18.4 s), 16 intervals
        must stay below half the range, and a background pass sets a stale
        flag on old drop-next times.
-     - Bench run ``wrap``
+     - Bench run ``wrap`` (passed, run R15 sign-off)
    * - L3
      - The egress ready of the radio is low. Its arrivals take all 2,048
        buffers in 0.29 ms, ``buf_valid`` stays low and both Ethernet ports
@@ -85,7 +86,7 @@ section 9.2, and their results are recorded with the runs.
      - Medium
      - Each interface has a buffer cap (``BUF_CAP``), with a reported tail
        drop at the cap.
-     - Bench run ``stall``
+     - Bench run ``stall`` (passed, run R15 sign-off)
    * - L4
      - Buffer 17 is delivered, ``rst_n`` pulses and the free list restarts
        from its counter. The egress DMA then returns buffer 17, which is now
@@ -95,6 +96,7 @@ section 9.2, and their results are recorded with the runs.
        with the resets of both DMAs (the interface specification,
        section 6.1, and the integration notes, section 1.2).
      - Bench run ``reset_core``, with the DMA models reset with the core
+       (passed, run R15 sign-off)
    * - L5
      - During scan shift, random flop contents enable both ports of a macro
        to write one word in the same cycle.
@@ -102,7 +104,7 @@ section 9.2, and their results are recorded with the runs.
      - The SRAM wrapper forces both ports' ``MEN`` low while ``scan_en`` is
        high.
      - Scan shift simulation, which checks that no macro is enabled during
-       shift
+       shift (passed on both revisions, run R15)
    * - B1
      - A row of three 512x32 macros and one 512x16 macro is 2,459 um long,
        2,709 um with the corridor. With the kit's 40 um halos it needs
@@ -113,7 +115,8 @@ section 9.2, and their results are recorded with the runs.
        corridor and the die edges only, a 40 um west gap and a 20 um east
        clearance. The ceded core must be at least 2,790 um wide. A narrower
        outline changes the macro arrangement, not the utilisation.
-     - Floorplan check and the first placement
+     - Floorplan check and the first placement (floorplan check passed on
+       both revisions, run R15)
    * - B2
      - SRAM input hold at the slow corner is 0.89 ns on addresses and
        1.00 ns on data, against a clock-to-Q of 0.34 ns from a flop beside
@@ -123,7 +126,9 @@ section 9.2, and their results are recorded with the runs.
      - Medium
      - The SRAM clock pins get no offset. The slow-corner hold is stated as
        binding, and the pin channels keep room for about 2,000 delay cells.
-     - Hold at the slow and fast corners after the clock tree
+     - Hold at the slow and fast corners after the clock tree (met in both
+       revisions and modes, run R15 sign-off; SRAM input hold at least
+       +0.156 ns at the slow corner in base)
    * - B3
      - Metal5 runs east to west and carries the grid over the macros, and
        TopMetal1 belongs to the grid. The planned Metal5 crossing of the macro
@@ -133,7 +138,8 @@ section 9.2, and their results are recorded with the runs.
        250 um corridor holds the 650 to 700 crossing nets at about 70% of its
        tracks and is never narrowed. ``reg_if`` stands in one band, with a
        register bus to registers beside their users.
-     - Global route congestion over the corridor
+     - Global route congestion over the corridor (no overflow in either
+       revision, run R15)
    * - S1
      - With ``deq_ready`` and ``buf_ready`` registered like other inputs, the
        output registers learn of a transfer one cycle late and present the
@@ -142,7 +148,7 @@ section 9.2, and their results are recorded with the runs.
      - ``deq_ready`` and ``buf_ready`` are exempt from the input-flop rule.
        They enable the output registers of their port in the cycle of the
        transfer, with at least 3.9 ns inside the block.
-     - Bench run ``handshake``
+     - Bench run ``handshake`` (passed, run R15 sign-off)
    * - S2
      - A flow on the list of interface 0 holds later packets for interface 2,
        which is stalled. When the flow moves to the list of interface 2, its
@@ -151,7 +157,7 @@ section 9.2, and their results are recorded with the runs.
      - Medium
      - Packets are charged to the interface whose list holds their flow, and
        the charge moves with the flow.
-     - Bench run ``stall``
+     - Bench run ``stall`` (passed, run R15 sign-off)
    * - S3
      - The meaning of ``egr_ready`` was open. Read as one pulse a packet, it
        stalls the port while the far buffer has room. Read as a level that
@@ -161,7 +167,7 @@ section 9.2, and their results are recorded with the runs.
      - ``egr_ready`` is a level. At most three packets for the interface
        follow after it is sampled low, and the far scheduler lowers it while
        it still has room for three.
-     - Bench run ``egress``
+     - Bench run ``egress`` (passed, run R15 sign-off)
    * - S4
      - With a quantum below the packet length, one refill leaves the deficit
        zero or negative. The list head then has no positive deficit, and the
@@ -170,7 +176,7 @@ section 9.2, and their results are recorded with the runs.
      - The quantum must be at least the longest packet. Otherwise the deficit
        is set to 1 after the single refill, and the flow stays deliverable
        within the delivery limit, without byte fairness.
-     - Bench run ``order``
+     - Bench run ``order`` (passed, run R15 sign-off)
    * - S5
      - The control-law table has 64 entries, and the drop spacing for a count
        past 64 was undefined.
@@ -178,7 +184,7 @@ section 9.2, and their results are recorded with the runs.
      - Entry n holds interval / sqrt(n + 1). A count of 64 or more is shifted
        right by two bits until it is below 64, and the entry is halved once
        for each shift. Counts saturate at 1,023.
-     - Bench run ``codel``
+     - Bench run ``codel`` (passed, run R15 sign-off)
    * - S6
      - The old-list round wraps in a 5-bit field. An old-empty flow tagged 32
        rounds earlier then matches the current round and is relinked with a
@@ -187,7 +193,7 @@ section 9.2, and their results are recorded with the runs.
      - The round is 22 bits, kept in the head and tail fields of an empty
        flow. The background pass sets old-empty flows of past rounds idle
        long before the round wraps.
-     - Bench runs ``collide`` and ``sparse``
+     - Bench runs ``collide`` and ``sparse`` (passed, run R15 sign-off)
 
 The review also recomputed and found sound the macro area and row length, the
 word packing of every memory, the link-bank port load (7 of 8 slots in the

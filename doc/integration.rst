@@ -257,8 +257,9 @@ to the east edge of the ceded core.
 
 The 316 signal pins of each revision are listed in the committed pin tables,
 ``doc/pins/aqm_base_pins.tsv`` and ``doc/pins/aqm_ceded_pins.tsv``, which
-``flow/pin_order.tcl`` writes from the final database of each revision (run
-R10). Each row gives the port, its edge and layer, the centre of the pin in
+``flow/pin_order.tcl`` writes from the final database of each revision (written
+at commit 17c9d9b; run R15 built the same pins, as ``make check-pins``
+shows). Each row gives the port, its edge and layer, the centre of the pin in
 um from the die origin, its width along the edge and its order along the
 edge. The order is counted from the south-west corner, west to east on the
 north and south edges and south to north on the east and west edges. The
@@ -326,18 +327,18 @@ the following table.
        database of its revision, in all columns and in the header with the
        die outline. ``make pin-tables`` rewrites the tables from the final
        databases.
-     - no recorded run
+     - passed on both revisions, 316 pins each (R15)
    * - ``make check-revision``
      - The placed databases of both revisions. The 16 macros keep their
        position and orientation, and the north, south and west pins their
        position. Every east pin moves in by exactly the strip width of the
        outline report at the same height, so the east pins keep their order
        and spacing, and each lies on the east edge of the ceded die.
-     - passed, 16 macros, 316 pins, 85 east pins moved (R10)
+     - passed, 16 macros, 316 pins, 85 east pins moved (R15)
    * - ``make check-floorplan``
      - Among its 13 items, no north, south or west pin in the strip, and the
        pin count of each edge.
-     - passed, base (R10), ceded (R08)
+     - passed, both revisions (R15)
 
 Each comparison has a damaged input on which it must fail.
 ``make check-pins-bad`` swaps two east pins in a copy of a table, and
@@ -388,9 +389,13 @@ table.
 =========  ====  ======================  ======================  =============
 Revision   Run   VDD                     VSS                     Power
 =========  ====  ======================  ======================  =============
-base       R10   0.06% (0.684 mV)        0.05% (0.564 mV)        not recorded
-ceded      R08   0.054%                  0.053%                  62.2 mW
+base       R15   0.058% (0.695 mV)       0.059% (0.702 mV)       62.70 mW
+ceded      R15   @@CEDED_IR_VDD@@        @@CEDED_IR_VSS@@        61.79 mW
 =========  ====  ======================  ======================  =============
+
+The power is the sign-off's figure for the workload bench run at the typical
+corner, with switching activity from a simulation without cell delays, so
+glitch power is left out.
 
 7. Layers
 =========
@@ -401,14 +406,14 @@ the block. TopMetal2 is left free over the whole block for the straps and
 routing of the top, and the top must not route on Metal1 to TopMetal1 over the
 block.
 
-The LEF abstract of the base revision (run R10) agrees with these rules. Its
+The LEF abstract of the base revision (run R15) agrees with these rules. Its
 obstructions cover the whole outline on Metal1 to Metal5 and on TopMetal1, and
 it has no shape on TopMetal2. The signal pins lie on Metal3 on the east and
 west edges (105 pins) and on Metal4 on the north and south edges (211 pins).
 ``VDD`` and ``VSS`` are given as 40 TopMetal1 rectangles each, one for each
 strap. Because the obstructions also cover the pin layers, the top reaches
 each signal pin from outside the outline at its edge. The floorplan check
-found no shape on TopMetal2 in either revision (base R10, ceded R08).
+found no shape on TopMetal2 in either revision (run R15).
 
 8. Hand-off views
 =================
@@ -490,6 +495,51 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
+In run R15 both folders passed the check. The differences between the model
+and the routed database (model less routed setup slack, in ns) are listed in
+the following table. The routed figures without derates are those of the
+same timing as the model; the last columns apply the sign-off's derates of
+0.95 and 1.05, which the model does not hold. A top that times the block from
+its models applies its own derates to the block's arcs, or keeps that much
+of each budget in hand.
+
+========  ======  ===================  ===============  =================
+Revision  Corner  Path                 Without derates  Derates 0.95/1.05
+========  ======  ===================  ===============  =================
+base      slow    ``buf_ready`` in     -0.011           +0.219
+base      slow    ``drop_buf[2]`` out  +0.032           +0.172
+base      typ     ``buf_ready`` in     -0.007           +0.137
+base      typ     ``drop_buf[2]`` out  +0.018           +0.107
+base      fast    ``buf_ready`` in     -0.003           +0.091
+base      fast    ``drop_buf[2]`` out  +0.009           +0.069
+ceded     slow    ``buf_ready`` in     -0.011           +0.223
+ceded     slow    ``drop_buf[2]`` out  +0.032           +0.172
+ceded     typ     ``buf_ready`` in     -0.007           +0.138
+ceded     typ     ``drop_buf[2]`` out  +0.017           +0.106
+ceded     fast    ``buf_ready`` in     -0.003           +0.091
+ceded     fast    ``drop_buf[2]`` out  +0.010           +0.069
+========  ======  ===================  ===============  =================
+
+The sizes of the files of each folder in run R15 are listed in the following
+table, in bytes.
+
+==================  ==========  ==========
+File                base        ceded
+==================  ==========  ==========
+``aqm.gds``         68,327,912  67,249,632
+``aqm.lef``         54,090      53,860
+``aqm.v``           5,923,652   5,915,077
+``aqm_physical.v``  13,551,222  12,660,731
+``aqm_slow.spef``   52,376,943  52,993,940
+``aqm_typ.spef``    52,387,861  53,005,081
+``aqm_fast.spef``   52,409,550  53,028,338
+``aqm_slow.lib``    231,842     231,843
+``aqm_typ.lib``     231,840     231,840
+``aqm_fast.lib``    231,842     231,842
+``aqm_func.sdc``    124,531     122,959
+``aqm_shift.sdc``   124,862     123,274
+==================  ==========  ==========
+
 9. Test
 =======
 
@@ -547,7 +597,8 @@ following table.
      - The layout holds standard-cell filler only, with no metal fill on
        Metal1 to Metal5 or TopMetal1 and no Activ or GatPoly fill. The
        density rules of the kit's DRC deck, for the active, gate poly and
-       metal layers, were not run (run R08). Fill and the density check over
+       metal layers, were not run in run R08, and the project has not run
+       them since. Fill and the density check over
        the block therefore remain to be done in the chip layout.
    * - SRAM timing
      - Timing into and out of the SRAMs rests on the Liberty models of the
@@ -556,31 +607,23 @@ following table.
        -55 C, against -40 C for the standard cells. No path behind the port
        budgets of section 2 passes through an SRAM, since each port meets a
        flop.
-   * - Base DRC
-     - The DRC of the final base database (after the setup ECO) did not end
-       in run R10, so that run gives no verdict. Run R08 found no marker on
-       an earlier database.
-   * - Ceded revision
-     - Not signed off. The trial of run R10 missed setup by 0.166 ns on 65
-       endpoints and the capacitance limit on one pin (302.2 fF against
-       300 fF), left 5 router markers at the pin edge of ``u_sched1``, and
-       stopped in its setup ECO. Only its slack, electrical and parasitics
-       groups were signed off. Its DRC, LVS, static drop, clock and scan
-       figures date from run R08.
-   * - One commit
-     - Neither revision has been built whole on one commit. The placement
-       does not repeat exactly at a fixed thread count (base setup after
-       placement -0.100 ns and -0.260 ns in two runs of R10), so the release
-       run can differ from the figures here.
+   * - Ceded setup
+     - Not signed off. Run R15 missed setup at the slow corner by 0.110 ns
+       on 7 endpoints (TNS -0.564 ns), on paths from the forwarding window
+       of ``flow_update`` to the list heads of ``scheduler``. The timing
+       views of the ceded revision carry that miss. Every other figure of
+       the ceded revision in these notes comes from the same build.
    * - Power grid
      - Only static drop was analysed, with the TopMetal2 straps at the
        positions of section 6. Other offsets at the same pitch, dynamic drop
-       and electromigration were not analysed. The power of the base
-       revision in run R10 was not recorded.
+       and electromigration were not analysed.
    * - Budget reference
      - The constraints take the mean arrival over all registers of a clock,
        not over the port registers alone. The difference between the two has
        not been measured.
-   * - Pin tables and hand-off
-     - ``make check-pins``, ``make handoff`` and ``make check-handoff`` are
-       newer than run R10 and have no recorded result.
+   * - Shift hold at the fast corner
+     - Base holds by +0.004 ns in ``shift`` at the fast corner, on the
+       register port's held write data (``reg_clk``) into a ``clk``
+       configuration register (run R15). The margin assumes both clock pins
+       driven from one tester source with matched arrival (section 9); any
+       offset between them comes out of it.

@@ -73,4 +73,56 @@ and extraction. A repeated setup ECO gains about a third of the miss a pass,
 so three passes would leave about -0.03 ns; it is not adopted, since the
 cause is the round that lost 0.28 ns.
 
+Stage times
+===========
+
+The layout stages of both revisions ran side by side at 7 threads each
+(seconds, from each build's ``reports/runtimes.txt``; synthesis ran once
+before them, and stage 6_2, the hand-off views of the final stage, is not
+timed there):
+
+================  ========  =========
+Stage             base (s)  ceded (s)
+================  ========  =========
+2_1_floorplan     4         6
+2_2_macros        2         3
+2_3_pins          2         3
+2_4_scan          2         2
+2_5_pdn           13        15
+3_1_global_place  180       243
+3_2_scan_stitch   3         5
+3_3_detail_place  227       230
+3_4_timing        11        13
+4_1_cts           331       333
+5_1_grt           786       4,636
+5_2_drt           2,905     3,494
+5_2_correlation   69        65
+5_3_route_repair  3,091     3,174
+5_4_shift_repair  160       178
+5_5_eco_slew      1,167     1,303
+5_6_eco_setup     137       578
+6_final           263       275
+sum               9,353     14,556
+================  ========  =========
+
+The ceded global route (5_1) took 4,636 s against 2,307 s in R13: its repair
+at global route started from 2,301 endpoints short of its 0.80 ns margin,
+stopped (RSZ-0062), repaired hold, and ran again from 561 endpoints. The base
+repair started from 922 and then 409 endpoints (786 s); why the ceded one
+started from more than twice as many was not read in this run.
+
+Own checks
+==========
+
+Every own check passed on both revisions and failed on its damaged input:
+four-state simulation (RTL and netlist), the revision comparison, the
+floorplan check, scan shift through all eight chains (803 shift cycles, no
+macro enabled), insertion delay and skew at every corner, the pin-order
+tables (316 pins each), and the hand-off folders, read back with the model
+against the routed database within 0.032 ns at every corner. The damaged
+inputs: ``buf_valid`` without reset, one east pin moved by 0.42 um, two
+flops of a chain swapped, six delay cells ahead of one flop (insertion
+5.666 ns, skew 3.684 ns), two east pins swapped, and a Liberty model cut in
+half.
+
 @@VERDICTS@@

@@ -34,10 +34,12 @@ R12  ceded, same build                   routed     -0.591    -67.45    +0.043  
 R13  base, margin 0.8, stopped in 5_3    routed     +0.228    0.0       +0.051     0         ..     ..
 R13  ceded, margin 0.8                   routed     +0.155    0.0       +0.045     0         0      792,130 cells
 R14  base, Metal5 edge tiles blocked     routed     +0.126    0.0       +0.028     0         ..     ..
+R15  base, release build, fc3d5b3        routed     +0.126    0.0       +0.004     0         0      791,058 cells
+R15  ceded, same build                   routed     -0.110    -0.564    +0.044     0         @@D@@  792,245 cells
 ===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
 Each run has a record in this folder whose name starts with its number
 (R14 is in R13's record). R13 base and R14 base figures are the flow's own
-extraction, not sign-off.
+extraction, not sign-off. R15's stage times are in its record.
 From R12 on every layout stage runs at 7 threads, which the Makefile pins;
 earlier runs used 7 or 8.
