@@ -390,7 +390,7 @@ table.
 Revision   Run   VDD                     VSS                     Power
 =========  ====  ======================  ======================  =============
 base       R15   0.058% (0.695 mV)       0.059% (0.702 mV)       62.70 mW
-ceded      R15   @@CEDED_IR_VDD@@        @@CEDED_IR_VSS@@        61.79 mW
+ceded      R15   0.049% (0.593 mV)       0.052% (0.624 mV)       61.79 mW
 =========  ====  ======================  ======================  =============
 
 The power is the sign-off's figure for the workload bench run at the typical

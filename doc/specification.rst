@@ -659,7 +659,7 @@ The static drop must stay within 3% of the supply on each rail. Each rail is
 fed at the crossings of its TopMetal1 straps with the straps of the top on
 TopMetal2, at the pitch given in the integration notes, section 6. In run R15 the
 base revision dropped 0.695 mV on ``VDD`` and 0.702 mV on ``VSS`` (0.06%)
-at 62.7 mW, and the ceded revision @@CEDED_IR_SPEC@@ at 61.8 mW.
+at 62.7 mW, and the ceded revision 0.593 mV and 0.624 mV (0.05%) at 61.8 mW.
 
 7. Timing budgets
 =================

@@ -20,6 +20,12 @@ import re
 import sys
 
 REVISIONS = ("base", "ceded")
+# The main figures of a sign-off report that the record keeps
+FIGURES = ("synth_cells", "cell_area_um2", "die_area_um2", "core_area_um2", "utilisation_pct",
+           "setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
+           "wire_length_um", "vias", "power_mw", "ir_drop_pct", "ir_drop_mv", "drc_violations",
+           "router_violations", "lines_percent", "branches_percent", "mutants_percent",
+           "control_mutants_percent")
 missing = []
 
 
@@ -83,8 +89,12 @@ def revision(build, name):
     out()
 
     out("figures:")
-    for key, value in report["figures"].items():
-        out(f"  {key} = {value}")
+    for key in FIGURES:
+        if key not in report["figures"]:
+            missing.append(f"aqm-{name} figure {key}")
+            out(f"  {key} = MISSING")
+        else:
+            out(f"  {key} = {report['figures'][key]}")
     out()
 
     reports = os.path.join(build, name, "reports")

@@ -125,4 +125,105 @@ flops of a chain swapped, six delay cells ahead of one flop (insertion
 5.666 ns, skew 3.684 ns), two east pins swapped, and a Liberty model cut in
 half.
 
-@@VERDICTS@@
+Tools
+=====
+
+OpenROAD 26Q2 (with OpenSTA 3.1.0), Yosys 0.69+post with read_slang,
+Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8, Magic 8.3.629,
+Netgen 1.5.321, the ``signoff`` command 1.6d and the IHP SG13G2 kit 0.3.0,
+as the machine reported them on the day of the run.
+
+Fixes since R12, before and after
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item and fix
+     - Before
+     - R15
+   * - Metal5 routes into a macro's pin edge: Metal5 blocked one tile beyond each macro edge (237c4bc)
+     - base 1 short at ``u_len3`` (R12); ceded 1 short at ``u_sched1`` (R13)
+     - 0 shorts and 0 router violations in both revisions (sign-off)
+   * - SRAM input slew after one buffering pass: stage 5_5 repeats, 3 passes at most (22e8019)
+     - ceded ``u_len3/B_ADDR[3]`` 0.6082 ns against 0.5952 ns (R13)
+     - 0 pins over in both; ceded used a second pass (1 buffer)
+   * - Resizer refusal in the repair rounds: RSZ-0074 ends that repair (1bdd7ab)
+     - base stopped in stage 5_3 (R13)
+     - both revisions through every stage
+   * - Setup margin at global route from 0.30 to 0.80 ns (ad525d0)
+     - ceded -0.591 ns (R12)
+     - ceded +0.155 ns (R13) and -0.110 ns (R15); base +0.126 ns (R15)
+   * - Timing models written without input drivers (236e957)
+     - fast clock-to-output 20 ps high (R12 base)
+     - models within 0.032 ns of the routed timing (R15)
+
+Verdicts
+========
+
+The sign-offs of ``make signoff`` (``-j 7`` each, into
+``build/signoff/aqm-base`` and ``build/signoff/aqm-ceded``) judged the build
+against commit fc3d5b3's ``signoff/pending`` and its ``runs/signoff.csv``,
+which still held R08's figures:
+
+- ``SIGNOFF FAIL aqm-base (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults``
+- ``SIGNOFF FAIL aqm-ceded (not signed off): 27 passed; failed: slack; open: record; not applicable: lock, frozen, rebuilt, levels, faults``
+
+A full recording run of ``signoff run`` on the same build and commit, started
+by hand once the base build had ended (``--record -j 8``, its own ``--out``),
+gave ``SIGNOFF PASS aqm-base: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record`` (the record is not judged in a run that
+writes it). A recording run of the figure groups of ceded (``--only bench,
+size, placement, routing, power, slack, exceptions, constrained``) wrote the
+ceded figures. Commit 4ae812c holds both in ``runs/signoff.csv`` and takes the
+ceded record rows out of ``signoff/pending``, which now holds only the ceded
+setup miss. The ``--release`` runs of release 1.0 are not run: ceded does not
+pass.
+
+Sign-off figures by mode and corner (worst slack, ns):
+
+=======  =====  ===========  ===========  ===========  ===========  ===========  ===========
+Rev.     Mode   setup slow   setup typ    setup fast   hold slow    hold typ     hold fast
+=======  =====  ===========  ===========  ===========  ===========  ===========  ===========
+base     func   +0.126       +2.221       +3.017       +0.156       +0.118       +0.056
+base     shift  +18.192      +19.224      +19.380      +0.237       +0.094       +0.004
+ceded    func   -0.110       +2.155       +3.026       +0.184       +0.110       +0.056
+ceded    shift  +18.407      +19.241      +19.395      +0.256       +0.121       +0.045
+=======  =====  ===========  ===========  ===========  ===========  ===========  ===========
+
+Removal in ``shift`` at the fast corner: base +0.020 ns, ceded +0.044 ns, on
+``reg_rst_n`` into the register-port reset synchroniser's second stage. The
+thinnest hold, base ``shift`` fast +0.004 ns, is the register port's held
+write data (``u_reg_if.held_wdata[25]``, ``reg_clk``) into ``cfg_seed[121]``
+(``clk``), a path between the two clocks that shift times as one group; it is
+not a synchroniser input.
+
+Layout: routing 0 violations, 0 opens and 0 shorts in both revisions; LVS
+clean in both (11 of 11 items, the SRAMs as the kit's black boxes); DRC base
+0 violations over 862 rules (recording run), ceded 0 violations (3 of 3 items); antennas 0
+nets in both; static drop base 0.058% on VDD (0.695 mV) and 0.059% on VSS
+(0.702 mV), ceded 0.049% (0.593 mV) and 0.052% (0.624 mV); slew, capacitance
+and fanout within their limits at every corner in both modes (19 of 19
+items in both). Power at the typical corner on the workload run: base
+62.70 mW, ceded 61.79 mW. Cell area: base 791,058 um2, ceded 792,245 um2.
+Clock tree: see the integration notes, section 3.
+
+Open
+====
+
+- Ceded setup, -0.110 ns, above. A setup ECO that holds each refused net
+  (dont_touch) and repairs again with buffering, in place of going on
+  without buffering, was tried on the ceded 5_5 database (2 threads, a separate build folder). It
+  held ``net14596``, was refused again on ``_07038_``, held that too, and
+  then stopped with ODB-0372 when the resizer tried to move a load off the
+  held net. Holding nets does not serve as written; the refused routes are
+  short nets whose pins lie within one or two global-route tiles
+  (``net14596``: three pins within 12 um in the corridor of band S), and the
+  next attempt is a fresh global route of such nets before the repair.
+- The correlation target (about 0.2 ns at the worst 100 endpoints) is not
+  met: 0.461 ns (base) and 0.493 ns (ceded) mean differences.
+- Wall time: 354 min (5 h 54 min) for the whole ``make signoff``, against the 5 hours of the run-time goal; the ceded
+  global route (4,636 s) and detailed route (3,494 s) and the sign-off's DRC
+  (about 95 minutes alone, longer beside the other sign-off) set it.
+

@@ -35,7 +35,7 @@ R13  base, margin 0.8, stopped in 5_3    routed     +0.228    0.0       +0.051  
 R13  ceded, margin 0.8                   routed     +0.155    0.0       +0.045     0         0      792,130 cells
 R14  base, Metal5 edge tiles blocked     routed     +0.126    0.0       +0.028     0         ..     ..
 R15  base, release build, fc3d5b3        routed     +0.126    0.0       +0.004     0         0      791,058 cells
-R15  ceded, same build                   routed     -0.110    -0.564    +0.044     0         @@D@@  792,245 cells
+R15  ceded, same build                   routed     -0.110    -0.564    +0.044     0         0      792,245 cells
 ===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
 Each run has a record in this folder whose name starts with its number

@@ -12,14 +12,14 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 
 ## Status
 
-**Base signed off; ceded not signed off; release 1.0 not tagged.** The RTL is frozen at commit 496c66d. Run R15 is
+**Base passes every sign-off check on the release build; ceded fails setup; release 1.0 not tagged.** The RTL is frozen at commit 496c66d. Run R15 is
 the release build: `make signoff` in a fresh clone of commit fc3d5b3 with an empty build folder, both revisions
 built side by side at 7 threads each and signed off (record: runs/r15_release.rst, figures written by
 `flow/release_record.py` into runs/r15_excerpts.txt).
 
 - base: `SIGNOFF PASS aqm-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, from a
-  recording run of `signoff run` on the R15 build (commit fc3d5b3). @@BASE_MAKE@@
-- ceded: @@CEDED_MAKE@@ Setup misses by 0.110 ns at the slow corner on 7 of 18,403 endpoints (TNS -0.564 ns),
+  recording run of `signoff run` on the R15 build (commit fc3d5b3). The sign-off of `make signoff` itself, against the figures of R08 then in runs/signoff.csv: `SIGNOFF FAIL aqm-base (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults`, on cell area only (791,060 um2 against R08's 772,497), which the renewed runs/signoff.csv now holds.
+- ceded: `SIGNOFF FAIL aqm-ceded (not signed off): 27 passed; failed: slack; open: record; not applicable: lock, frozen, rebuilt, levels, faults` (sign-off of `make signoff`). Setup misses by 0.110 ns at the slow corner on 7 of 18,403 endpoints (TNS -0.564 ns),
   on the path from `u_flow_update.x_hits[0]` to `u_scheduler.new_head[1]`, and stands in signoff/pending.
 - runs/signoff.csv holds the figures of the R15 build (base from a full recording run, ceded from a recording run of
   the figure groups), committed in 4ae812c.
@@ -39,6 +39,10 @@ Open, in order:
   neighbouring wires (-0.027 to -0.309 ns), and the setup ECO of stage 5_6 recovered to -0.110 ns with its
   buffering refused (RSZ-0074 on `net14596`). A second ECO pass, tried on the R15 database, reached -0.072 ns.
 - Release 1.0: the `--release` runs of both revisions and the tag wait for ceded to pass.
+- Run time: `make signoff` took 354 min in R15, against the goal of 5 hours; the ceded global and detailed routes
+  (4,636 s and 3,494 s) and DRC (about 95 minutes) set it.
+- Holding the refused nets in the setup ECO (dont_touch) was tried on the R15 ceded database and stopped with
+  ODB-0372; not adopted.
 - Correlation: the global-route estimate stays 0.46 to 0.49 ns optimistic on average at the worst 100 endpoints
   (R15), against a target of about 0.2 ns; the global-route margin of 0.80 ns covers the mean, and the estimate is
   not corrected (runs/r13_margin_trial.rst, runs/r15_release.rst).
@@ -69,12 +73,12 @@ records in runs/. R12 ran on commit d3b4893, R11 on 17c9d9b, and earlier runs na
 | Hold, `func`, slow, typical and fast | no negative slack | base +0.156, +0.118, +0.056 ns; ceded +0.184, +0.110, +0.056 ns | R15 sign-off |
 | Setup, `shift` | no negative slack | base +18.192 ns, ceded +18.407 ns | R15 sign-off |
 | Hold and removal, `shift` | no negative slack | hold base +0.237, +0.094, +0.004 ns; ceded +0.256, +0.121, +0.045 ns; removal base +0.146, +0.062, +0.020 ns; ceded +0.255, +0.115, +0.044 ns (slow, typical, fast) | R15 sign-off |
-| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded @@CEDED_ELEC@@ | R15 sign-off |
-| Static IR drop | 3% per rail | base 0.058% on VDD (0.695 mV) and 0.059% on VSS (0.702 mV); ceded @@CEDED_IR@@ | R15 sign-off |
+| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R15 sign-off |
+| Static IR drop | 3% per rail | base 0.058% on VDD (0.695 mV) and 0.059% on VSS (0.702 mV); ceded 0.049% on VDD (0.593 mV) and 0.052% on VSS (0.624 mV) | R15 sign-off |
 | Power, typical corner, workload run | none set | base 62.70 mW, ceded 61.79 mW | R15 sign-off |
 | Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R15 sign-off |
-| DRC | clean, no waiver | base 0 violations, 3 of 3 items (862 rules; SRAMs as the kit's black boxes, density not checked); ceded @@CEDED_DRC@@ | R15 sign-off |
-| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded @@CEDED_LVS@@ | R15 sign-off |
+| DRC | clean, no waiver | base 0 violations, 3 of 3 items (862 rules; SRAMs as the kit's black boxes, density not checked); ceded 0 violations, 3 of 3 items | R15 sign-off |
+| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R15 sign-off |
 | Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R15 own check |
 
 ## Own checks
@@ -117,6 +121,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | synthesis once, both revisions side by side, then both sign-offs in the background while the own checks and the hand-off run |
 | `make VARIANT=base handoff` | the hand-off folder build/handoff/base/ with its manifest (`check-handoff` reads it back) |
 | `signoff run signoff/aqm.toml` | the whole sign-off of `base` (`-D variant=ceded` for the other outline) |
+| `flow/release_record.py BUILD RUN COMMIT LOG` | writes the figures of a `make signoff` run from its build folder and output (runs/r15_excerpts.txt) |
 
 Stages are redone only when the content of their inputs changes. `build/` holds every result and can be removed.
 Every layout stage runs at 7 threads, pinned in the Makefile, at which two runs of the same inputs wrote the same databases through global route (run R12), and run R15 on another machine wrote the same clock-tree databases as R12 and R13.
