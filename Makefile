@@ -38,7 +38,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth floorplan scan pdn place cts route eco final views signoff check-floorplan ci-place ci clean
 .PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3 stage-3_4
-.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-6_1 stage-6_2
+.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-5_7 stage-6_1 stage-6_2
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -181,15 +181,19 @@ stage-5_5: stage-5_4
 stage-5_6: stage-5_5
 	$(call run_stage,5_6_eco_setup,flow/eco_setup.tcl,$(BUILD)/5_5_eco_slew.odb,flow/extract.tcl,$(BUILD)/5_6_eco_setup.odb)
 
+# Buffers moved next to their weak drivers on the paths that still miss
+stage-5_7: stage-5_6
+	$(call run_stage,5_7_eco_move,flow/eco_move.tcl,$(BUILD)/5_6_eco_setup.odb,flow/extract.tcl,$(BUILD)/5_7_eco_move.odb)
+
 route: stage-5_2
-eco: stage-5_6
+eco: stage-5_7
 
 # ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 
-stage-6_1: stage-5_6
-	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_6_eco_setup.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
+stage-6_1: stage-5_7
+	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_7_eco_move.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
 
 # Hand-off views: LEF abstract, netlist, SDC, and SPEF and a timing model for
 # each corner, one session a corner.
