@@ -18,10 +18,12 @@ Measured figures in these notes come from run R15, in which ``make signoff``
 built both revisions from one synthesised netlist on commit fc3d5b3, from an
 empty build folder, and signed them off. A figure from another run names it.
 Run R17 (commit db8a6e9, release 1.0) rebuilt stage 5_6 onward of both
-revisions on R15's stages: base's databases are R15's, and in ceded only
-stage 5_6 changed (53 buffers removed and a setup repair; clock tree,
-insertion delay, skew and static drop as in R15, power 61.78 mW). The
-release verdicts are in the README.
+revisions on R15's stages, and run R19 (commit 0a8e117) added stage 5_7 on
+R17's: base's databases are R15's, and in ceded only stages 5_6 (53
+buffers removed and a setup repair) and 5_7 (four buffers moved next to
+their drivers) changed the routed database; clock tree, insertion delay,
+skew and static drop are as in R15, power is 61.78 mW. The ceded hand-off
+views of section 8 are R19's. The release verdicts are in the README.
 
 1. Connections
 ==============
@@ -500,8 +502,10 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
-In run R15 both folders passed the check. The differences between the model
-and the routed database (model less routed setup slack, in ns) are listed in
+In run R15 both folders passed the check, and in run R19 both again (ceded
+from its new database, base from R15's). The differences between the model
+and the routed database (model less routed setup slack, in ns; base R15,
+ceded R19) are listed in
 the following table. The routed figures without derates are those of the
 same timing as the model; the last columns apply the sign-off's derates of
 0.95 and 1.05, which the model does not hold. A top that times the block from
@@ -519,25 +523,25 @@ base      fast    ``buf_ready`` in     -0.003           +0.091
 base      fast    ``drop_buf[2]`` out  +0.009           +0.069
 ceded     slow    ``buf_ready`` in     -0.011           +0.223
 ceded     slow    ``drop_buf[2]`` out  +0.032           +0.172
-ceded     typ     ``buf_ready`` in     -0.007           +0.138
+ceded     typ     ``buf_ready`` in     -0.007           +0.137
 ceded     typ     ``drop_buf[2]`` out  +0.017           +0.106
-ceded     fast    ``buf_ready`` in     -0.003           +0.091
+ceded     fast    ``buf_ready`` in     -0.003           +0.090
 ceded     fast    ``drop_buf[2]`` out  +0.010           +0.069
 ========  ======  ===================  ===============  =================
 
-The sizes of the files of each folder in run R15 are listed in the following
-table, in bytes.
+The sizes of the files of each folder are listed in the following table, in
+bytes (base R15, ceded R19).
 
 ==================  ==========  ==========
 File                base        ceded
 ==================  ==========  ==========
-``aqm.gds``         68,327,912  67,249,632
+``aqm.gds``         68,327,912  67,235,602
 ``aqm.lef``         54,090      53,860
-``aqm.v``           5,923,652   5,915,077
-``aqm_physical.v``  13,551,222  12,660,731
-``aqm_slow.spef``   52,376,943  52,993,940
-``aqm_typ.spef``    52,387,861  53,005,081
-``aqm_fast.spef``   52,409,550  53,028,338
+``aqm.v``           5,923,652   5,911,204
+``aqm_physical.v``  13,551,222  12,657,803
+``aqm_slow.spef``   52,376,943  52,968,548
+``aqm_typ.spef``    52,387,861  52,979,618
+``aqm_fast.spef``   52,409,550  53,002,984
 ``aqm_slow.lib``    231,842     231,843
 ``aqm_typ.lib``     231,840     231,840
 ``aqm_fast.lib``    231,842     231,842
@@ -613,11 +617,12 @@ following table.
        budgets of section 2 passes through an SRAM, since each port meets a
        flop.
    * - Ceded setup
-     - Not signed off. Run R15 missed setup at the slow corner by 0.110 ns
-       on 7 endpoints (TNS -0.564 ns), on paths from the forwarding window
-       of ``flow_update`` to the list heads of ``scheduler``. The timing
-       views of the ceded revision carry that miss. Every other figure of
-       the ceded revision in these notes comes from the same build.
+     - Run R15 missed setup at the slow corner by 0.110 ns in ceded, and
+       R17 by 0.005 ns, on paths from the forwarding window of
+       ``flow_update`` to the list heads of ``scheduler``. Run R19 meets it
+       by +0.113 ns after stage 5_7; its ceded views carry that database.
+       The ceded figures of these notes other than the views are R15's
+       where R19 printed the same (clock tree, static drop).
    * - Power grid
      - Only static drop was analysed, with the TopMetal2 straps at the
        positions of section 6. Other offsets at the same pitch, dynamic drop

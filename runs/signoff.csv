@@ -18,7 +18,7 @@ aqm-base,wire_length_um,3.50069e+06
 aqm-ceded,bench_delivery_cycles_per_packet,5.097
 aqm-ceded,bench_delivery_latency_cycles,6
 aqm-ceded,bench_enqueue_cycles_per_packet,5.299
-aqm-ceded,cell_area_um2,792245
+aqm-ceded,cell_area_um2,791871
 aqm-ceded,core_area_um2,5.5503e+06
 aqm-ceded,die_area_um2,5.75919e+06
 aqm-ceded,excepted_endpoints,3852
@@ -26,8 +26,8 @@ aqm-ceded,exceptions,11
 aqm-ceded,hold_slack_ns,0.044146
 aqm-ceded,max_delays_ns,8.5
 aqm-ceded,period_ns,8.571
-aqm-ceded,power_mw,61.7912
-aqm-ceded,setup_slack_ns,-0.109875
+aqm-ceded,power_mw,61.7823
+aqm-ceded,setup_slack_ns,0.113114
 aqm-ceded,synth_cells,29324
 aqm-ceded,timed_endpoints,35726
-aqm-ceded,wire_length_um,3.59446e+06
+aqm-ceded,wire_length_um,3.59379e+06

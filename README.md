@@ -12,20 +12,24 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit db8a6e9): base passes every sign-off check under the release bars; ceded
-misses setup by 0.005 ns on one endpoint.** The RTL is frozen at commit 496c66d. Run R17 is the release run:
-`make signoff RELEASE=1` in a fresh clone of commit db8a6e9, both revisions at 7 threads each and both sign-offs
-with `--release` (record: runs/r16_r17_release.rst, figures written by `flow/release_record.py` into
-runs/r17_excerpts.txt). Its build folder was not empty: it held the stages of R16 and R15, kept by their content
-keys, and stage 5_6 of both revisions and what follows it were built on commit db8a6e9. Every stage before 5_6
-was built by R15 on commit fc3d5b3 from an empty build folder (354 minutes); no run has built commit db8a6e9
-from an empty build folder.
+**Both revisions meet every sign-off item in run R19 (commit 0a8e117); the release run on the commit that
+records R19's figures is R20 (runs/r19_r20_release.rst).** The RTL is frozen at commit 496c66d. Release 1.0
+(tag `v1.0`, commit db8a6e9, run R17) carried one miss, ceded setup at -0.005 ns; stage 5_7 (flow/eco_move.tcl)
+moves the buffers that the placement repair left at the far end of weak drivers' nets next to those drivers, and
+takes ceded to +0.113 ns. R19 is `make signoff RELEASE=1` in a fresh clone of commit 0a8e117, both revisions at 7
+threads each and both sign-offs with `--release` (record: runs/r19_r20_release.rst, figures written by
+`flow/release_record.py` into runs/r19_excerpts.txt). Its build folder was not empty: it held R17's stages, kept
+by their content keys, and stage 5_7 of both revisions and what follows it were built on commit 0a8e117. Every
+stage before 5_6 was built by R15 on commit fc3d5b3 from an empty build folder, stage 5_6 by R17; no run has built
+commit 0a8e117 or later from an empty build folder.
 
-- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R17, release bars).
-- ceded: `SIGNOFF FAIL aqm-ceded (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults` (R17, release bars). Setup misses by 0.005 ns at the slow corner on 1 of 18,403 endpoints, from
-  `u_flow_update.x_hits[0]` to `u_scheduler.new_head[1]`, and stands in signoff/pending.
-- runs/signoff.csv holds the figures of the R15 build (base from a full recording run, ceded from a recording run
-  of the figure groups, commit 4ae812c); the record group of R17 passed against them in both revisions.
+- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R19, release
+  bars; R15's database, unchanged by stage 5_7).
+- ceded: `SIGNOFF FAIL aqm-ceded (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen,
+  rebuilt, levels, faults` (R19, release bars). Setup is met (+0.113 ns); `slack` failed only on the pending row
+  of the old miss (nothing fails under it), and `record` on the recorded setup slack of R15 (-0.110 ns). This
+  commit removes the row (signoff/pending is empty) and renews the ceded rows of runs/signoff.csv from a recording
+  run of the figure groups on R19's build; base's rows stay R15's.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS for both revisions with every stage
@@ -33,32 +37,29 @@ repeating exactly at its pinned thread count (R15 wrote the same clock-tree data
 machine; R17's stage 5_6 gave the figures of its trial E17a on a copy of the same database at every pass), scan
 stitching with its shift simulation, a designed clock tree, SRAM capture cells at their pins, port buffers, repair
 on extracted wires in both modes, ECO stages for slew and setup (stage 5_6 removes the buffer runs that the repair
-rounds string, R16 and R17), the report of global-route against extracted slack, the outline goals of both
+rounds string, R16 and R17; stage 5_7 moves buffers next to their weak drivers, R19), ceded setup (R19), the report of global-route against extracted slack, the outline goals of both
 revisions, the pin-order tables of both revisions and their check, the hand-off folder of each revision with its
 reading check, the integration notes, the own checks, coverage and mutants in CI, mutant 14 read as equivalent at
 the ports (R11), routing, DRC and LVS of both revisions, and slew of both revisions.
 
 Open, in order:
-- Ceded setup: -0.005 ns (R17), after -0.110 ns (R15) and -0.041 ns (R16). Four approaches were tried
-  (runs/r16_r17_release.rst): the setup ECO without buffering (-0.110 ns), holding the refused nets (stopped with
-  ODB-0372), repair on the placement estimate with buffering (-0.467 and -0.505 ns, new buffer runs), and removal
-  of the buffer runs with repeated passes (-0.005 ns). What limits it: the path is 37 cells deep, its slowest
-  stages are cells without a larger size in the library (`o21ai_1`, `a221oi_1`, `nand3_1`), and the buffer move
-  that could relieve them is refused by the resizer on this database (RSZ-0074 at `net14596`).
-- Clean build: the release run reused the stages before 5_6 from R15 by their content keys; a `make signoff`
-  of one commit from an empty build folder with both revisions at SIGNOFF PASS has not been run.
+- Clean build: R19 reused the stages before 5_7 by their content keys; a `make signoff` of one commit from an
+  empty build folder with both revisions at SIGNOFF PASS has not been run. One started on commit 254e5b5 (R18) was
+  stopped after 50 minutes with no result (runs/r19_r20_release.rst).
 - DRC under the release bars ran 590 rules of the deck (the kit's extra rules are left out of a release run of
-  over 10,000 cells); the 862-rule run of R15 covered the base GDS that R17 signed off, not the new ceded GDS.
+  over 10,000 cells); the 862-rule run of R15 covered the base GDS that R17 and R19 signed off, not the new ceded
+  GDS.
 - Run time: `make signoff` from an empty build folder took 354 min in R15, against the goal of 5 hours; the ceded
-  global and detailed routes (4,636 s and 3,494 s) and DRC (about 95 minutes) set it. R17, from stage 5_6 on, took
-  83 min.
+  global and detailed routes (4,636 s and 3,494 s) and DRC (about 95 minutes) set it. From R15's stage times with
+  R17's stage 5_6 and R19's stage 5_7 and sign-off phase, a build under the release bars would take about 5 h 28 min
+  (runs/r19_r20_release.rst). R19, from stage 5_7 on, took 67 min.
 - Correlation: the global-route estimate stays 0.46 to 0.49 ns optimistic on average at the worst 100 endpoints
   (R15), against a target of about 0.2 ns; the global-route margin of 0.80 ns covers the mean, and the estimate is
   not corrected (runs/r13_margin_trial.rst, runs/r15_release.rst).
-- The buffer runs come from the setup repair of the rounds in stage 5_3; stage 5_6 removes them after the fact,
-  and the rounds themselves are unchanged.
+- The buffer runs come from the setup repair of the rounds in stage 5_3, and the far buffers of weak drivers from
+  the placement repair; stages 5_6 and 5_7 mend them after the fact, and the repairs themselves are unchanged.
 - Hold in `shift` at the fast corner is thin in base: +0.004 ns on `u_reg_if.held_wdata[25]` to `cfg_seed[121]`, a
-  `reg_clk` to `clk` path of the register port's held data in shift, not a synchroniser input (R15, R17).
+  `reg_clk` to `clk` path of the register port's held data in shift, not a synchroniser input (R15, R17, R19).
 
 ## Release 1.0
 
@@ -80,9 +81,9 @@ Release 1.0 is tag `v1.0` on commit db8a6e9, the commit of run R17.
 
 ## Targets and results
 
-Figures come from run R17 (commit db8a6e9, `make signoff RELEASE=1` on the stages of R15 kept by their content
-keys, stage 5_6 onward rebuilt) where R17 is named, and otherwise from run R15 (commit fc3d5b3, `make signoff`
-from an empty build folder); base's databases in R17 are R15's. Records in runs/. R16 ran on commit 895c46e, R12
+Figures come from run R19 (commit 0a8e117, `make signoff RELEASE=1` on the stages of R17 kept by their content
+keys, stage 5_7 onward rebuilt) where R19 is named, and otherwise from run R15 (commit fc3d5b3, `make signoff`
+from an empty build folder); base's databases in R17 and R19 are R15's. R17 ran on commit db8a6e9. Records in runs/. R16 ran on commit 895c46e, R12
 on d3b4893, R11 on 17c9d9b, and earlier runs name theirs in their records.
 
 | Target | Specification | Result | Run |
@@ -91,26 +92,26 @@ on d3b4893, R11 on 17c9d9b, and earlier runs name theirs in their records.
 | Enqueue rate | 8 cycles or less a packet | 5.30 | R15 sign-off (`+test=workload`) |
 | Delivery rate, up to 3 head drops a window | 8 cycles or less a packet | 5.10 | R15 sign-off |
 | Delivery latency from `egr_ready` | 8 cycles or less | 6 | R15 sign-off |
-| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R17 sign-off |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | R17 sign-off |
+| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R19 sign-off |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | R19 sign-off |
 | Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), control 20 of 20; survivor 14 equivalent at the ports | R17 sign-off, R11 |
 | Starting utilisation, ceded core | 48% | 48.00% | R15 own check |
 | Base die | 1.5:1, long side east-west, within the locked bounds | 3029.76 x 2022.30 um (1.498), 6.127 mm2 | R15 (goals passed) |
 | Ceded die | base less 6% of the width, within the locked bounds | 2847.84 x 2022.30 um (strip 181.92 um), 5.759 mm2 | R15 |
 | Placed setup, slow corner, 5% OCV, 0.26 ns | within 5% of the period (-0.43 ns) | 0.000 ns base, -0.052 ns ceded | R15 placement |
-| Clock insertion delay, every corner | 3.0 ns | clk 2.161 ns base, 2.150 ns ceded; reg_clk 2.145 and 2.108 ns (slow, extracted) | R15 and R17 own check (same figures) |
-| Clock skew, every corner | 0.6 ns | clk 0.332 ns base, 0.360 ns ceded; reg_clk 0.081 and 0.030 ns (slow) | R15 and R17 own check (same figures) |
-| Setup, `func`, slow corner | no negative slack | base +0.126 ns; ceded **-0.005 ns** on 1 endpoint (open; -0.110 ns in R15, -0.041 ns in R16) | R17 sign-off |
-| Hold, `func`, slow, typical and fast | no negative slack | base +0.156, +0.118, +0.056 ns; ceded +0.184, +0.110, +0.056 ns | R17 sign-off |
-| Setup, `shift` | no negative slack | base +18.192 ns, ceded +18.407 ns | R17 sign-off |
-| Hold and removal, `shift` | no negative slack | hold base +0.237, +0.094, +0.004 ns; ceded +0.256, +0.121, +0.045 ns; removal base +0.146, +0.062, +0.020 ns; ceded +0.255, +0.115, +0.044 ns (slow, typical, fast) | R17 sign-off |
-| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R17 sign-off |
-| Static IR drop | 3% per rail | base 0.058% on VDD (0.695 mV) and 0.059% on VSS (0.702 mV); ceded 0.049% on VDD (0.593 mV) and 0.052% on VSS (0.624 mV) | R17 sign-off |
-| Power, typical corner, workload run | none set | base 62.70 mW, ceded 61.78 mW | R17 sign-off |
-| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R17 sign-off |
-| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run (R17); base's GDS, the same file, 0 violations over 862 rules (R15); SRAMs as the kit's black boxes, density not checked | R17 and R15 sign-off |
-| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R17 sign-off |
-| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R17 own check |
+| Clock insertion delay, every corner | 3.0 ns | clk 2.161 ns base, 2.150 ns ceded; reg_clk 2.145 and 2.108 ns (slow, extracted) | R15, R17 and R19 own check (same figures) |
+| Clock skew, every corner | 0.6 ns | clk 0.332 ns base, 0.360 ns ceded; reg_clk 0.081 and 0.030 ns (slow) | R15, R17 and R19 own check (same figures) |
+| Setup, `func`, slow corner | no negative slack | base +0.126 ns; ceded +0.113 ns (-0.110 ns in R15, -0.041 ns in R16, -0.005 ns in R17) | R19 sign-off |
+| Hold, `func`, slow, typical and fast | no negative slack | base +0.156, +0.118, +0.056 ns; ceded +0.184, +0.110, +0.056 ns | R19 sign-off |
+| Setup, `shift` | no negative slack | base +18.192 ns, ceded +18.407 ns | R19 sign-off |
+| Hold and removal, `shift` | no negative slack | hold base +0.237, +0.094, +0.004 ns; ceded +0.256, +0.121, +0.045 ns; removal base +0.146, +0.062, +0.020 ns; ceded +0.255, +0.115, +0.044 ns (slow, typical, fast) | R19 sign-off |
+| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R19 sign-off |
+| Static IR drop | 3% per rail | base 0.058% on VDD (0.695 mV) and 0.059% on VSS (0.702 mV); ceded 0.049% on VDD (0.593 mV) and 0.052% on VSS (0.624 mV) | R19 sign-off |
+| Power, typical corner, workload run | none set | base 62.70 mW, ceded 61.78 mW | R19 sign-off |
+| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R19 sign-off |
+| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run (R19); base's GDS, the same file, 0 violations over 862 rules (R15); SRAMs as the kit's black boxes, density not checked | R19 and R15 sign-off |
+| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R19 sign-off |
+| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R19 own check |
 
 ## Own checks
 
@@ -118,13 +119,13 @@ These scripts cover what the `signoff` command does not measure. Each has been s
 
 | Check | Command | Result | Damaged input that failed it |
 |---|---|---|---|
-| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R17) | `make xcheck-bad` (`buf_valid` without reset) |
-| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R17) | `make scan-sim-bad` (two flops of a chain swapped) |
-| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R17) | `make check-clock-bad` (six delay cells ahead of one flop) |
-| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R17) | an `enq_valid` pin moved into the strip (R03) |
-| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R17); 16 macros, 316 pins, 85 east pins moved in by the strip (R15) | `make check-revision-bad` (one east pin moved 0.42 um) |
-| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each (R17) | `make check-pins-bad` (two east pins swapped) |
-| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R17); model against routed within 0.032 ns at every corner (R15) | `make check-handoff-bad` (a Liberty model cut in half) |
+| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R19) | `make xcheck-bad` (`buf_valid` without reset) |
+| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R19) | `make scan-sim-bad` (two flops of a chain swapped) |
+| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R19) | `make check-clock-bad` (six delay cells ahead of one flop) |
+| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R19) | an `enq_valid` pin moved into the strip (R03) |
+| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R19); 16 macros, 316 pins, 85 east pins moved in by the strip (R15) | `make check-revision-bad` (one east pin moved 0.42 um) |
+| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each (R19) | `make check-pins-bad` (two east pins swapped) |
+| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R19); model against routed within 0.032 ns at every corner (R15) | `make check-handoff-bad` (a Liberty model cut in half) |
 
 ## Layout of the repository
 
