@@ -269,8 +269,12 @@ proc remove_chains {} {
 # estimate was 0.21 ns better than the extraction after the route on the worst
 # ceded path (trial E16a, one pass on the ceded 5_5 database of run R15:
 # +0.139 ns estimated, -0.070 ns extracted), so a pass may leave a miss that
-# the next one sees.
-set eco_passes 3
+# the next one sees. Since stage 5_7 moves the far buffers of weak drivers,
+# one pass serves: on the ceded 5_5 database of run R15, three passes and
+# stage 5_7 gave +0.113 ns (run R19), and one pass (-0.043 ns) and stage 5_7
+# gave +0.113 ns as well (trial E20a), while passes 2 and 3 took about
+# 1,300 s of the build's longest chain.
+set eco_passes 1
 
 proc eco_pass {pass} {
   global block report_dir eco_hold_margin cts_hold_buffer_percent drt_end_iteration
@@ -344,7 +348,7 @@ proc eco_pass {pass} {
 # R15: pass 1 -0.070 ns, pass 2 -0.041 ns, pass 3 -0.043 ns with TNS going
 # from -0.061 to -0.140 ns). With runs of two removed (trial E17a): -0.043,
 # -0.017 and -0.005 ns; a fourth pass on that result went to -0.082 ns
-# (trial E17c), so three passes stay the most.
+# (trial E17c). One pass is made since trial E20a (above).
 proc setup_score {} {
   global cts_corners
   set wns 1e9

@@ -63,41 +63,86 @@ step synth make synth
 for variant in $variants; do
     background "build-$variant" make VARIANT="$variant" views
 done
-collect $(printf 'build-%s ' $variants)
 
-# ----------------------------------------------------------------------------
-# Sign-off of each revision, own checks meanwhile
-# ----------------------------------------------------------------------------
-
-for variant in $variants; do
-    background "signoff-$variant" signoff run signoff/aqm.toml -D variant="$variant" -j "$jobs" \
-        "${release_flag[@]}" --out "build/signoff/aqm-$variant"
-done
-
+# The four-state simulation needs only the synthesised netlist
 step xcheck make xcheck
-step revision tests/revision/run.sh
+step xcheck-bad make xcheck-bad
+
+# ----------------------------------------------------------------------------
+# Each revision's sign-off as soon as its layout ends, its own checks meanwhile
+# ----------------------------------------------------------------------------
+
+# Base ends its layout about an hour and a half before ceded (R15: 9,353 s
+# of stages against 14,556 s), so its sign-off and checks run beside the
+# ceded layout instead of after it. Cores: a layout stage takes 7 threads,
+# so that a sign-off beside a running layout takes 4 (early_jobs) and leaves
+# the rest to the checks (the hand-off 3, scan 1; the clock check's 7 for a
+# few minutes), one beside another sign-off takes $jobs, and the one that
+# starts when nothing else runs takes 11 (last_jobs).
+early_jobs=${SIGNOFF_EARLY_JOBS:-4}
+last_jobs=${SIGNOFF_LAST_JOBS:-11}
+declare -A build_of
 for variant in $variants; do
+    build_of[${pids[build-$variant]}]=$variant
+done
+left=$(echo $variants | wc -w)
+while [ "$left" -gt 0 ]; do
+    ended_pid=
+    wait -n -p ended_pid "${!build_of[@]}"
+    status=$?
+    variant=${build_of[$ended_pid]}
+    unset "build_of[$ended_pid]"
+    left=$((left - 1))
+    echo "signoff: ---- build-$variant ended"
+    tail -n 5 "$logs/build-$variant.log"
+    if [ "$status" -ne 0 ]; then
+        results+=("build-$variant FAIL")
+        failed=1
+        continue
+    fi
+    results+=("build-$variant PASS")
+    cores=$jobs
+    running=0
+    for other in $variants; do
+        if [ -n "${pids[signoff-$other]:-}" ] && kill -0 "${pids[signoff-$other]}" 2>/dev/null; then
+            running=1
+        fi
+    done
+    if [ "$left" -gt 0 ]; then
+        cores=$early_jobs
+    elif [ "$running" -eq 0 ]; then
+        cores=$last_jobs
+    fi
+    echo "signoff: ---- signoff-$variant at -j $cores"
+    background "signoff-$variant" signoff run signoff/aqm.toml -D variant="$variant" -j "$cores" \
+        "${release_flag[@]}" --out "build/signoff/aqm-$variant"
     step "floorplan-$variant" make VARIANT="$variant" check-floorplan
     step "scan-sim-$variant" make VARIANT="$variant" scan-sim
     step "clock-$variant" make VARIANT="$variant" check-clock
     step "pins-$variant" make VARIANT="$variant" check-pins
+    step "handoff-$variant" make VARIANT="$variant" handoff
+    step "check-handoff-$variant" make VARIANT="$variant" check-handoff
 done
 
-# Each own check once more on a damaged input, which it must fail
-step xcheck-bad make xcheck-bad
+# Checks across both revisions, and each own check once more on a damaged
+# input, which it must fail
+step revision tests/revision/run.sh
 step revision-bad make check-revision-bad
 step scan-sim-bad make VARIANT=base scan-sim-bad
 step clock-bad make VARIANT=base check-clock-bad
 step pins-bad make VARIANT=base check-pins-bad
-
-# Hand-off folder of each revision, read back, then the check on a damaged copy
-for variant in $variants; do
-    step "handoff-$variant" make VARIANT="$variant" handoff
-    step "check-handoff-$variant" make VARIANT="$variant" check-handoff
-done
 step handoff-bad make VARIANT=base check-handoff-bad
 
-collect $(printf 'signoff-%s ' $variants)
+started_signoffs=()
+for variant in $variants; do
+    if [ -n "${pids[signoff-$variant]:-}" ]; then
+        started_signoffs+=("signoff-$variant")
+    else
+        results+=("signoff-$variant FAIL")
+        failed=1
+    fi
+done
+collect "${started_signoffs[@]}"
 
 # ----------------------------------------------------------------------------
 # Summary
