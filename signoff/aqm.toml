@@ -6,6 +6,12 @@ include = ["signoff/aqm.limits.toml", "signoff/aqm-$variant.limits.toml", "signo
 name    = "aqm-$variant"
 design  = "design.json"
 
+# Every tool's time-out, doubled. The gate-level run test=wrap.seed1 of the
+# final netlist took 850 s of its 1,200 s in run R19 (Verilator at 22 us of
+# simulated time a second, 46,000 cells), and ran out of time in both
+# revisions in run R20, with the machine loaded past its cores.
+patience = 2
+
 [vars]
 variant = "base"
 
