@@ -18,12 +18,13 @@ Measured figures in these notes come from run R15, in which ``make signoff``
 built both revisions from one synthesised netlist on commit fc3d5b3, from an
 empty build folder, and signed them off. A figure from another run names it.
 Run R17 (commit db8a6e9, release 1.0) rebuilt stage 5_6 onward of both
-revisions on R15's stages, and run R19 (commit 0a8e117) added stage 5_7 on
-R17's: base's databases are R15's, and in ceded only stages 5_6 (53
-buffers removed and a setup repair) and 5_7 (four buffers moved next to
-their drivers) changed the routed database; clock tree, insertion delay,
-skew and static drop are as in R15, power is 61.78 mW. The ceded hand-off
-views of section 8 are R19's. The release verdicts are in the README.
+revisions on R15's stages, run R19 (commit 0a8e117) added stage 5_7, and run
+R21 (commit 15763d4, release 1.1) rebuilt stage 5_6 onward with one setup
+pass: base's databases are R15's, and in ceded only stages 5_6 (53 buffers
+removed and a setup repair) and 5_7 (four buffers moved next to their
+drivers) changed the routed database; clock tree, insertion delay, skew and
+static drop are as in R15, power is 61.78 mW. The ceded hand-off views of
+section 8 are R21's. The release verdicts are in the README.
 
 1. Connections
 ==============
@@ -502,10 +503,10 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
-In run R15 both folders passed the check, and in run R19 both again (ceded
-from its new database, base from R15's). The differences between the model
+In run R15 both folders passed the check, and in runs R19 and R21 both
+again (ceded from its new database, base from R15's). The differences between the model
 and the routed database (model less routed setup slack, in ns; base R15,
-ceded R19) are listed in
+ceded R21, equal to R19's) are listed in
 the following table. The routed figures without derates are those of the
 same timing as the model; the last columns apply the sign-off's derates of
 0.95 and 1.05, which the model does not hold. A top that times the block from
@@ -530,18 +531,18 @@ ceded     fast    ``drop_buf[2]`` out  +0.010           +0.069
 ========  ======  ===================  ===============  =================
 
 The sizes of the files of each folder are listed in the following table, in
-bytes (base R15, ceded R19).
+bytes (base R15, ceded R21).
 
 ==================  ==========  ==========
 File                base        ceded
 ==================  ==========  ==========
-``aqm.gds``         68,327,912  67,235,602
+``aqm.gds``         68,327,912  67,235,288
 ``aqm.lef``         54,090      53,860
 ``aqm.v``           5,923,652   5,911,204
 ``aqm_physical.v``  13,551,222  12,657,803
-``aqm_slow.spef``   52,376,943  52,968,548
-``aqm_typ.spef``    52,387,861  52,979,618
-``aqm_fast.spef``   52,409,550  53,002,984
+``aqm_slow.spef``   52,376,943  52,968,530
+``aqm_typ.spef``    52,387,861  52,979,593
+``aqm_fast.spef``   52,409,550  53,003,023
 ``aqm_slow.lib``    231,842     231,843
 ``aqm_typ.lib``     231,840     231,840
 ``aqm_fast.lib``    231,842     231,842
@@ -602,6 +603,14 @@ following table.
    * - SRAM layouts
      - The 16 SRAMs are black boxes in DRC and LVS. Their layouts come from
        the kit and are merged into the stream as they are.
+   * - DRC rule set
+     - A release run of the ``signoff`` command runs 590 rules of the kit's
+       deck on a layout of over 10,000 cells and leaves out the kit's extra
+       rules. The full 862 rules ran with 0 violations on base's GDS (run
+       R15, the GDS of release 1.1) and on ceded's GDS of run R19, which
+       differs from release 1.1's by the pin swaps of two setup passes that
+       R21 does not make. Ceded's GDS of release 1.1 has had the 590 rules
+       only.
    * - Fill and density
      - The layout holds standard-cell filler only, with no metal fill on
        Metal1 to Metal5 or TopMetal1 and no Activ or GatPoly fill. The
@@ -619,10 +628,11 @@ following table.
    * - Ceded setup
      - Run R15 missed setup at the slow corner by 0.110 ns in ceded, and
        R17 by 0.005 ns, on paths from the forwarding window of
-       ``flow_update`` to the list heads of ``scheduler``. Run R19 meets it
-       by +0.113 ns after stage 5_7; its ceded views carry that database.
-       The ceded figures of these notes other than the views are R15's
-       where R19 printed the same (clock tree, static drop).
+       ``flow_update`` to the list heads of ``scheduler``. Runs R19 and
+       R21 meet it by +0.113 ns after stage 5_7; the ceded views carry
+       R21's database. The ceded figures of these notes other than the
+       views are R15's where R21 printed the same (clock tree, static
+       drop).
    * - Power grid
      - Only static drop was analysed, with the TopMetal2 straps at the
        positions of section 6. Other offsets at the same pitch, dynamic drop

@@ -1,17 +1,19 @@
 .. ==========================================================================
-.. r19_r20_release.rst: stage 5_7 moves buffers to their drivers; ceded
-.. meets setup (runs R18 to R20, trial E18a)
+.. r19_r21_release.rst: stage 5_7 moves buffers to their drivers; ceded
+.. meets setup (runs R18 to R21, trials E18a and E20a)
 .. ==========================================================================
 
-=====================================================================
-R19 and R20 Stage 5_7 moves buffers to their drivers; ceded meets setup
-=====================================================================
+==========================================================================
+R19 to R21 Stage 5_7 moves buffers to their drivers; ceded meets setup
+==========================================================================
 
 R17 left ceded 0.005 ns short of setup on one endpoint, on a path whose
 slowest stages are cells without a larger size in the library, each driving
 one buffer that the placement repair put near the far loads. This record
 covers the stage that moves such buffers to their drivers (commit 0a8e117),
-its trial, the run that built it (R19), and the release run (R20).
+its trial, the run that built it (R19), the release run on the commit that
+recorded R19's figures (R20), the one-pass setup ECO of stage 5_6 (trial
+E20a, commit 8e11307), and the release run of that flow (R21).
 
 All runs were on the machine of R15 (15 cores, 47 GiB), each layout stage at
 7 threads as the Makefile pins and each sign-off at ``-j 7``.
@@ -156,19 +158,120 @@ DRC with the full deck
 
 A DRC-only run of ceded's R19 GDS outside the release bars (``--only drc
 -j 4``, its own ``--out``), which runs the kit's extra rules as well, was
-started after R19: see the end of this record.
+started after R19. It ran 862 rules in 8,149 s, beside R20 and R21, with 0
+violations (3 of 3 items; SRAMs as the kit's black boxes, density not
+checked): ``SIGNOFF PARTIAL aqm-ceded (not signed off): 1 passed``. It
+judged R19's ceded GDS; R21's differs from it by the pin swaps of stage
+5_6's passes 2 and 3, which R21 does not make, and has had the 590 rules of
+a release run only.
+
+R20, commit ee82394
+===================
+
+``make signoff RELEASE=1`` in a fresh clone of commit ee82394 (R19's figures
+recorded, the pending row removed), on a copy of R19's build folder: every
+stage was up to date, and the run made the sign-offs, the own checks and the
+hand-off again. Wall time 54 minutes; output in ``runs/r20_excerpts.txt``.
+
+- ``SIGNOFF FAIL aqm-base (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, rebuilt, levels, faults``
+- ``SIGNOFF FAIL aqm-ceded (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, rebuilt, levels, faults``
+
+In both revisions the gate-level run ``test=wrap.seed1`` of the final netlist
+gave no verdict within its 20 minutes, and the runs behind it were not made
+(``reset_reg``, ``handshake``). In R19 the same run of the same netlist took
+850 s (Verilator, 22 us of simulated time a second). The machine was loaded
+past its 15 cores during R20: its two sign-offs at ``-j 7`` each, trial E20a
+at 7 threads and the DRC-only run at ``-j 4`` (load average 20 to 23). Every
+other group passed in both revisions, ``slack`` with the empty pending list
+and ``record`` against the renewed figures. Commit 15763d4 doubles every
+tool's time-out (``patience = 2`` in the sign-off configuration), which the
+``signoff`` command provides for large designs; the run is not shortened, and
+nothing else of the check changes.
+
+Trial E20a: one setup pass in stage 5_6
+=======================================
+
+Stage 5_6 made three passes in R17 (-0.043, -0.017, -0.005 ns), and stage
+5_7 then moved four buffers (R19). Trial E20a ran stage 5_6 with one pass
+and then stage 5_7 on a copy of the ceded 5_5 database of R17 (equal to
+R15's), 7 threads, a build folder of its own: pass 1 -0.043 ns (TNS
+-0.079 ns), then stage 5_7 moved the same four buffers and ended at +0.113 ns
+(TNS 0) at the slow corner, hold +0.184 ns (slow) and +0.052 ns (fast),
+router 0 violations, antennas 0: the figures of three passes and stage 5_7.
+The worst path after stage 5_7 is another one (R19: ``now[5]`` to
+``u_dequeue.sg_enter_count[9]``), which passes 2 and 3 of stage 5_6 did not
+change. Commit 8e11307 makes one pass; passes 2 and 3 took about 1,300 s of
+ceded's stages, the longest chain of a build.
+
+The same commit starts each revision's sign-off and own checks as soon as
+its layout ends (``flow/signoff.sh``): base's, at ``-j 4``, beside the ceded
+layout, and the last sign-off at ``-j 11`` when nothing else runs.
+
+
+R21, commit 15763d4: the release run of release 1.1
+===================================================
+
+``make signoff RELEASE=1`` in a fresh clone of commit 15763d4 (one setup
+pass in stage 5_6, the new order of ``make signoff``, doubled time-outs), on
+a copy of R20's build folder. Stage 5_6 and what follows it were built again
+in both revisions. Base's stage 5_6 found setup and hold met and wrote R15's
+database again, so stages 5_7, 6_final and 6_2 of base were up to date
+(base's GDS and views are R15's). Ceded's stage 5_6 took 1,027 s for its one
+pass (-0.043 ns, TNS -0.079 ns) and stage 5_7 858 s (+0.113 ns); both wrote
+databases equal in checksum to those of trial E20a (sha256 448a79262f77...
+and 065c91c7f1df...), made at other times under other loads. Base's
+sign-off started when its layout ended, at ``-j 4`` (about 80 minutes),
+and ceded's at ``-j 7``, since base's was still running (47 minutes). Wall
+time 90 minutes; output in ``runs/r21_excerpts.txt``.
+
+- ``SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``
+- ``SIGNOFF PASS aqm-ceded: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``
+
+Every own check passed and failed its damaged input (``runs/r21_excerpts.txt``).
+The record group passed in both revisions (base against R15's figures, ceded
+against R19's). ``lock`` is not applicable in a clone outside the project's
+own tree; ``signoff lock`` passes in the project.
+
+Sign-off figures of R21 by mode and corner (worst slack, ns; base is R15's
+database judged again):
+
+=======  =====  ===========  ===========  ===========  ===========  ===========  ===========
+Rev.     Mode   setup slow   setup typ    setup fast   hold slow    hold typ     hold fast
+=======  =====  ===========  ===========  ===========  ===========  ===========  ===========
+base     func   +0.126       +2.221       +3.017       +0.156       +0.118       +0.056
+base     shift  +18.192      +19.224      +19.380      +0.237       +0.094       +0.004
+ceded    func   +0.113       +2.155       +3.027       +0.184       +0.110       +0.056
+ceded    shift  +18.407      +19.241      +19.395      +0.256       +0.121       +0.045
+=======  =====  ===========  ===========  ===========  ===========  ===========  ===========
+
+Removal in ``shift`` at the fast corner: base +0.020 ns, ceded +0.044 ns.
+Ceded setup at the slow corner is +0.11301 ns (R19: +0.11311 ns), on
+``now[5]`` to ``u_dequeue.sg_enter_count[9]``. Layout of both revisions:
+routing 0 violations, 0 opens, 0 shorts; LVS clean (11 of 11 items, the
+SRAMs as the kit's black boxes); DRC 0 violations over the 590 rules of a
+release run; antennas 0 nets; static drop base 0.058% on VDD (0.695 mV) and
+0.059% on VSS (0.702 mV), ceded 0.049% (0.593 mV) and 0.052% (0.624 mV);
+slew, capacitance and fanout within their limits at every corner in both
+modes. Power at the typical corner: base 62.70 mW, ceded 61.78 mW. Cell
+area: base 791,058 um2, ceded 791,871 um2. Clock check: insertion delay and
+skew as in R15 at every corner (clk at the slow corner 2.161 ns and
+0.332 ns in base, 2.150 ns and 0.360 ns in ceded). Hand-off folders read
+back, model less routed setup slack within 0.032 ns at every corner in both
+revisions.
+
+Routed picture of ceded: ``runs/img/ceded_routed.png`` (R21, stage 6_final).
+
+Release 1.1 is tag ``v1.1`` on commit 15763d4.
 
 Stage times
 ===========
 
-The stage times of a whole build from an empty folder are R15's (record of
-R15), with stage 5_6 of ceded at 2,030 s since R17 and stage 5_7 added (ceded
-785 s, base 99 s). Summed, ceded's stages come to 16,868 s (4 h 41 min:
-R15's 14,556 s, stage 5_6 1,452 s longer, 6_final 75 s longer, 5_7 785 s);
-with synthesis (about 1 minute) and the sign-off phase of R19 (46 minutes
-from the end of the ceded build to the last verdict, sign-offs under the
-release bars beside the own checks and the hand-off), a whole ``make
-signoff RELEASE=1`` from an empty folder would take about 5 h 28 min, over
-the goal of 5 hours; the ceded global route (4,636 s), detailed route
-(3,494 s) and repair rounds (3,174 s) set it. No build of commit 0a8e117 or later has
-been made from an empty folder.
+A whole build from an empty folder has not been made since R15. From R15's
+stage times (record of R15), with R21's stage 5_6 (1,027 s for ceded, one
+pass, against 578 s in R15 and 2,030 s in R17 and R19) and stage 5_7 (858 s),
+ceded's stages come to 15,863 s (4 h 24 min). With synthesis (about 1
+minute), ceded's views and ceded's sign-off (47 minutes in R21, beside the
+end of base's), a ``make signoff RELEASE=1`` from an empty folder would take
+about 5 h 15 min, over the goal of 5 hours; base's sign-off now runs beside
+the ceded layout. The ceded global route (4,636 s), detailed route
+(3,494 s) and repair rounds (3,174 s) set it.

@@ -8,28 +8,25 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 
 ![Routed base revision](runs/img/base_routed.png)
 
-*Routed base revision (run R15; the same database was signed off in R17): four SRAM rows with the corridor in the middle, logic bands between them.*
+*Routed base revision (run R15; the same database was signed off in R17 to R21): four SRAM rows with the corridor in the middle, logic bands between them.*
 
 ## Status
 
-**Both revisions meet every sign-off item in run R19 (commit 0a8e117); the release run on the commit that
-records R19's figures is R20 (runs/r19_r20_release.rst).** The RTL is frozen at commit 496c66d. Release 1.0
-(tag `v1.0`, commit db8a6e9, run R17) carried one miss, ceded setup at -0.005 ns; stage 5_7 (flow/eco_move.tcl)
-moves the buffers that the placement repair left at the far end of weak drivers' nets next to those drivers, and
-takes ceded to +0.113 ns. R19 is `make signoff RELEASE=1` in a fresh clone of commit 0a8e117, both revisions at 7
-threads each and both sign-offs with `--release` (record: runs/r19_r20_release.rst, figures written by
-`flow/release_record.py` into runs/r19_excerpts.txt). Its build folder was not empty: it held R17's stages, kept
-by their content keys, and stage 5_7 of both revisions and what follows it were built on commit 0a8e117. Every
-stage before 5_6 was built by R15 on commit fc3d5b3 from an empty build folder, stage 5_6 by R17; no run has built
-commit 0a8e117 or later from an empty build folder.
+**Release 1.1 (tag `v1.1`, commit 15763d4): both revisions give SIGNOFF PASS under the release bars (run R21).**
+The RTL is frozen at commit 496c66d. R21 is `make signoff RELEASE=1` in a fresh clone of commit 15763d4, each
+layout stage at 7 threads, both sign-offs with `--release` (record: runs/r19_r21_release.rst, figures written by
+`flow/release_record.py` into runs/r21_excerpts.txt). Its build folder was not empty: it held R20's stages, kept
+by their content keys, and stage 5_6 of both revisions and what follows it were built on commit 15763d4 (base's
+stage 5_6 wrote R15's database again, so base's later stages were up to date). Every stage before 5_6 was built by
+R15 on commit fc3d5b3 from an empty build folder; no run has built commit 15763d4 from an empty build folder.
 
-- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R19, release
-  bars; R15's database, unchanged by stage 5_7).
-- ceded: `SIGNOFF FAIL aqm-ceded (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen,
-  rebuilt, levels, faults` (R19, release bars). Setup is met (+0.113 ns); `slack` failed only on the pending row
-  of the old miss (nothing fails under it), and `record` on the recorded setup slack of R15 (-0.110 ns). This
-  commit removes the row (signoff/pending is empty) and renews the ceded rows of runs/signoff.csv from a recording
-  run of the figure groups on R19's build; base's rows stay R15's.
+- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R21).
+- ceded: `SIGNOFF PASS aqm-ceded: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R21).
+  Setup +0.113 ns at the slow corner, after -0.110 ns in R15 and -0.005 ns in R17 (release 1.0): stage 5_7
+  (flow/eco_move.tcl) moves the buffers that the placement repair left at the far end of weak drivers' nets next to
+  those drivers (four on the worst path of R17, R19).
+- runs/signoff.csv holds base's figures from R15 and ceded's from a recording run on R19's build; the record group
+  of R21 passed against them in both revisions. signoff/pending is empty.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS for both revisions with every stage
@@ -37,53 +34,60 @@ repeating exactly at its pinned thread count (R15 wrote the same clock-tree data
 machine; R17's stage 5_6 gave the figures of its trial E17a on a copy of the same database at every pass), scan
 stitching with its shift simulation, a designed clock tree, SRAM capture cells at their pins, port buffers, repair
 on extracted wires in both modes, ECO stages for slew and setup (stage 5_6 removes the buffer runs that the repair
-rounds string, R16 and R17; stage 5_7 moves buffers next to their weak drivers, R19), ceded setup (R19), the report of global-route against extracted slack, the outline goals of both
+rounds string, R16 and R17; stage 5_7 moves buffers next to their weak drivers, R19 and R21), ceded setup (R19, R21), release 1.1 with both revisions at SIGNOFF PASS (R21), the report of global-route against extracted slack, the outline goals of both
 revisions, the pin-order tables of both revisions and their check, the hand-off folder of each revision with its
 reading check, the integration notes, the own checks, coverage and mutants in CI, mutant 14 read as equivalent at
 the ports (R11), routing, DRC and LVS of both revisions, and slew of both revisions.
 
 Open, in order:
-- Clean build: R19 reused the stages before 5_7 by their content keys; a `make signoff` of one commit from an
+- Clean build: R21 reused the stages before 5_6 by their content keys; a `make signoff` of one commit from an
   empty build folder with both revisions at SIGNOFF PASS has not been run. One started on commit 254e5b5 (R18) was
-  stopped after 50 minutes with no result (runs/r19_r20_release.rst).
-- DRC under the release bars ran 590 rules of the deck (the kit's extra rules are left out of a release run of
-  over 10,000 cells); the 862-rule run of R15 covered the base GDS that R17 and R19 signed off, not the new ceded
-  GDS.
-- Run time: `make signoff` from an empty build folder took 354 min in R15, against the goal of 5 hours; the ceded
-  global and detailed routes (4,636 s and 3,494 s) and DRC (about 95 minutes) set it. From R15's stage times with
-  R17's stage 5_6 and R19's stage 5_7 and sign-off phase, a build under the release bars would take about 5 h 28 min
-  (runs/r19_r20_release.rst). R19, from stage 5_7 on, took 67 min.
+  stopped after 50 minutes with no result (runs/r19_r21_release.rst). The stages repeat exactly (R21's ceded 5_6
+  and 5_7 databases have the checksums of trial E20a's), so such a build is expected to give R21's figures.
+- DRC under the release bars runs 590 rules of the deck (the kit's extra rules are left out of a release run of
+  over 10,000 cells). The full 862 rules ran clean on base's GDS (R15, the GDS of release 1.1) and on ceded's GDS of
+  R19 (8,149 s), not on ceded's GDS of R21, which differs from R19's by the pin swaps of two setup passes.
+- Run time: `make signoff` from an empty build folder took 354 min in R15, against the goal of 5 hours. Since then
+  stage 5_6 makes one pass (1,027 s for ceded against 2,030 s), and base's sign-off runs beside the ceded layout; from
+  R15's stage times with R21's stages 5_6 and 5_7 and ceded sign-off, a build under the release bars would take about
+  5 h 15 min (runs/r19_r21_release.rst). The ceded global route (4,636 s), detailed route (3,494 s) and repair rounds
+  (3,174 s) set it. R21, from stage 5_6 on, took 90 min.
 - Correlation: the global-route estimate stays 0.46 to 0.49 ns optimistic on average at the worst 100 endpoints
   (R15), against a target of about 0.2 ns; the global-route margin of 0.80 ns covers the mean, and the estimate is
   not corrected (runs/r13_margin_trial.rst, runs/r15_release.rst).
 - The buffer runs come from the setup repair of the rounds in stage 5_3, and the far buffers of weak drivers from
   the placement repair; stages 5_6 and 5_7 mend them after the fact, and the repairs themselves are unchanged.
 - Hold in `shift` at the fast corner is thin in base: +0.004 ns on `u_reg_if.held_wdata[25]` to `cfg_seed[121]`, a
-  `reg_clk` to `clk` path of the register port's held data in shift, not a synchroniser input (R15, R17, R19).
+  `reg_clk` to `clk` path of the register port's held data in shift, not a synchroniser input (R15, R17, R19, R21).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag `v1.0` on commit db8a6e9, the commit of run R17.
+Release 1.1 is tag `v1.1` on commit 15763d4, the commit of run R21.
 
 - Verdicts under the release bars (`make signoff RELEASE=1`, `signoff run signoff/aqm.toml --release` for each
-  revision into build/signoff/aqm-base and build/signoff/aqm-ceded): base `SIGNOFF PASS`, ceded `SIGNOFF FAIL`
-  on setup alone (-0.005 ns on one endpoint, above). The release therefore carries one open miss, in ceded.
-- Build: 83 minutes of wall time for R17, which rebuilt stage 5_6 onward of both revisions on the stages of R15
-  (354 minutes from an empty build folder on commit fc3d5b3); 15 cores, 47 GiB, 7 threads a layout stage.
+  revision into build/signoff/aqm-base and build/signoff/aqm-ceded): base `SIGNOFF PASS`, ceded `SIGNOFF PASS`.
+- Build: 90 minutes of wall time for R21, which rebuilt stage 5_6 onward of both revisions on R20's stages (every
+  stage before 5_6 as R15 built it in 354 minutes from an empty build folder on commit fc3d5b3); 15 cores, 47 GiB,
+  7 threads a layout stage.
 - Tools, as the machine reported them: OpenROAD 26Q2 with OpenSTA 3.1.0, Yosys 0.69+post with read_slang,
   Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8, Magic 8.3.629, the `signoff` command 1.6d, the IHP SG13G2
   kit in `$PDK_ROOT`.
 - Hand-off views, built by `make VARIANT=<revision> handoff` into build/handoff/<revision>/ with MANIFEST.txt
-  (sizes in bytes, R17, base / ceded): aqm.gds 68,327,912 / 67,232,334; aqm.lef 54,090 / 53,860; aqm.v
-  5,923,652 / 5,911,204; aqm_physical.v 13,551,222 / 12,657,943; SPEF at slow, typical and fast about 52.4 MB /
-  53.0 MB each; Liberty at slow, typical and fast 231,840 to 231,843 each; aqm_func.sdc 124,531 / 122,959;
-  aqm_shift.sdc 124,862 / 123,274. What each holds and what was not checked: the integration notes.
+  (sizes in bytes, R21, base / ceded): aqm.gds 68,327,912 / 67,235,288; aqm.lef 54,090 / 53,860; aqm.v
+  5,923,652 / 5,911,204; aqm_physical.v 13,551,222 / 12,657,803; SPEF at slow, typical and fast 52,376,943 to
+  52,409,550 / 52,968,530 to 53,003,023; Liberty at slow, typical and fast 231,840 to 231,843 each; aqm_func.sdc
+  124,531 / 122,959; aqm_shift.sdc 124,862 / 123,274. What each holds and what was not checked: the integration
+  notes.
+
+Release 1.0 is tag `v1.0` on commit db8a6e9 (run R17): base `SIGNOFF PASS`, ceded `SIGNOFF FAIL` on setup alone
+(-0.005 ns on one endpoint); built in 83 minutes on R15's stages.
 
 ## Targets and results
 
-Figures come from run R19 (commit 0a8e117, `make signoff RELEASE=1` on the stages of R17 kept by their content
-keys, stage 5_7 onward rebuilt) where R19 is named, and otherwise from run R15 (commit fc3d5b3, `make signoff`
-from an empty build folder); base's databases in R17 and R19 are R15's. R17 ran on commit db8a6e9. Records in runs/. R16 ran on commit 895c46e, R12
+Figures come from run R21 (commit 15763d4, release 1.1, `make signoff RELEASE=1` on the stages of R20 kept by
+their content keys, stage 5_6 onward rebuilt) where R21 is named, and otherwise from run R15 (commit fc3d5b3,
+`make signoff` from an empty build folder); base's databases in R17 to R21 are R15's. R17 ran on commit db8a6e9,
+R19 on 0a8e117. Records in runs/. R16 ran on commit 895c46e, R12
 on d3b4893, R11 on 17c9d9b, and earlier runs name theirs in their records.
 
 | Target | Specification | Result | Run |
@@ -92,26 +96,26 @@ on d3b4893, R11 on 17c9d9b, and earlier runs name theirs in their records.
 | Enqueue rate | 8 cycles or less a packet | 5.30 | R15 sign-off (`+test=workload`) |
 | Delivery rate, up to 3 head drops a window | 8 cycles or less a packet | 5.10 | R15 sign-off |
 | Delivery latency from `egr_ready` | 8 cycles or less | 6 | R15 sign-off |
-| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R19 sign-off |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | R19 sign-off |
+| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R21 sign-off |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | R21 sign-off |
 | Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), control 20 of 20; survivor 14 equivalent at the ports | R17 sign-off, R11 |
 | Starting utilisation, ceded core | 48% | 48.00% | R15 own check |
 | Base die | 1.5:1, long side east-west, within the locked bounds | 3029.76 x 2022.30 um (1.498), 6.127 mm2 | R15 (goals passed) |
 | Ceded die | base less 6% of the width, within the locked bounds | 2847.84 x 2022.30 um (strip 181.92 um), 5.759 mm2 | R15 |
 | Placed setup, slow corner, 5% OCV, 0.26 ns | within 5% of the period (-0.43 ns) | 0.000 ns base, -0.052 ns ceded | R15 placement |
-| Clock insertion delay, every corner | 3.0 ns | clk 2.161 ns base, 2.150 ns ceded; reg_clk 2.145 and 2.108 ns (slow, extracted) | R15, R17 and R19 own check (same figures) |
-| Clock skew, every corner | 0.6 ns | clk 0.332 ns base, 0.360 ns ceded; reg_clk 0.081 and 0.030 ns (slow) | R15, R17 and R19 own check (same figures) |
-| Setup, `func`, slow corner | no negative slack | base +0.126 ns; ceded +0.113 ns (-0.110 ns in R15, -0.041 ns in R16, -0.005 ns in R17) | R19 sign-off |
-| Hold, `func`, slow, typical and fast | no negative slack | base +0.156, +0.118, +0.056 ns; ceded +0.184, +0.110, +0.056 ns | R19 sign-off |
-| Setup, `shift` | no negative slack | base +18.192 ns, ceded +18.407 ns | R19 sign-off |
-| Hold and removal, `shift` | no negative slack | hold base +0.237, +0.094, +0.004 ns; ceded +0.256, +0.121, +0.045 ns; removal base +0.146, +0.062, +0.020 ns; ceded +0.255, +0.115, +0.044 ns (slow, typical, fast) | R19 sign-off |
-| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R19 sign-off |
-| Static IR drop | 3% per rail | base 0.058% on VDD (0.695 mV) and 0.059% on VSS (0.702 mV); ceded 0.049% on VDD (0.593 mV) and 0.052% on VSS (0.624 mV) | R19 sign-off |
-| Power, typical corner, workload run | none set | base 62.70 mW, ceded 61.78 mW | R19 sign-off |
-| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R19 sign-off |
-| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run (R19); base's GDS, the same file, 0 violations over 862 rules (R15); SRAMs as the kit's black boxes, density not checked | R19 and R15 sign-off |
-| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R19 sign-off |
-| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R19 own check |
+| Clock insertion delay, every corner | 3.0 ns | clk 2.161 ns base, 2.150 ns ceded; reg_clk 2.145 and 2.108 ns (slow, extracted) | R15 to R21 own check (same figures) |
+| Clock skew, every corner | 0.6 ns | clk 0.332 ns base, 0.360 ns ceded; reg_clk 0.081 and 0.030 ns (slow) | R15 to R21 own check (same figures) |
+| Setup, `func`, slow corner | no negative slack | base +0.126 ns; ceded +0.113 ns (-0.110 ns in R15, -0.041 ns in R16, -0.005 ns in R17) | R21 sign-off |
+| Hold, `func`, slow, typical and fast | no negative slack | base +0.156, +0.118, +0.056 ns; ceded +0.184, +0.110, +0.056 ns | R21 sign-off |
+| Setup, `shift` | no negative slack | base +18.192 ns, ceded +18.407 ns | R21 sign-off |
+| Hold and removal, `shift` | no negative slack | hold base +0.237, +0.094, +0.004 ns; ceded +0.256, +0.121, +0.045 ns; removal base +0.146, +0.062, +0.020 ns; ceded +0.255, +0.115, +0.044 ns (slow, typical, fast) | R21 sign-off |
+| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R21 sign-off |
+| Static IR drop | 3% per rail | base 0.058% on VDD (0.695 mV) and 0.059% on VSS (0.702 mV); ceded 0.049% on VDD (0.593 mV) and 0.052% on VSS (0.624 mV) | R21 sign-off |
+| Power, typical corner, workload run | none set | base 62.70 mW, ceded 61.78 mW | R21 sign-off |
+| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R21 sign-off |
+| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run (R21); 862 rules with 0 violations on base's GDS, the same file (R15), and on ceded's GDS of R19 (DRC-only run), not on ceded's of R21; SRAMs as the kit's black boxes, density not checked | R21, R19 and R15 sign-off |
+| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R21 sign-off |
+| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R21 own check |
 
 ## Own checks
 
@@ -119,13 +123,13 @@ These scripts cover what the `signoff` command does not measure. Each has been s
 
 | Check | Command | Result | Damaged input that failed it |
 |---|---|---|---|
-| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R19) | `make xcheck-bad` (`buf_valid` without reset) |
-| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R19) | `make scan-sim-bad` (two flops of a chain swapped) |
-| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R19) | `make check-clock-bad` (six delay cells ahead of one flop) |
-| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R19) | an `enq_valid` pin moved into the strip (R03) |
-| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R19); 16 macros, 316 pins, 85 east pins moved in by the strip (R15) | `make check-revision-bad` (one east pin moved 0.42 um) |
-| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each (R19) | `make check-pins-bad` (two east pins swapped) |
-| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R19); model against routed within 0.032 ns at every corner (R15) | `make check-handoff-bad` (a Liberty model cut in half) |
+| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R21) | `make xcheck-bad` (`buf_valid` without reset) |
+| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R21) | `make scan-sim-bad` (two flops of a chain swapped) |
+| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R21) | `make check-clock-bad` (six delay cells ahead of one flop) |
+| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R21) | an `enq_valid` pin moved into the strip (R03) |
+| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R21); 16 macros, 316 pins, 85 east pins moved in by the strip (R15) | `make check-revision-bad` (one east pin moved 0.42 um) |
+| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each (R21) | `make check-pins-bad` (two east pins swapped) |
+| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R21); model against routed within 0.032 ns at every corner (R15) | `make check-handoff-bad` (a Liberty model cut in half) |
 
 ## Layout of the repository
 
@@ -150,11 +154,11 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement of `base` with the floorplan check, and `signoff run --early` on the placed database |
 | `make VARIANT=base views` | synthesis to GDS and the hand-off views (`VARIANT=ceded` for the other outline) |
-| `make signoff` | synthesis once, both revisions side by side, then both sign-offs in the background while the own checks and the hand-off run |
+| `make signoff` | synthesis once, both revisions side by side; each revision's sign-off in the background as soon as its layout ends, with its own checks and hand-off meanwhile |
 | `make VARIANT=base handoff` | the hand-off folder build/handoff/base/ with its manifest (`check-handoff` reads it back) |
 | `signoff run signoff/aqm.toml` | the whole sign-off of `base` (`-D variant=ceded` for the other outline) |
 | `flow/release_record.py BUILD RUN COMMIT LOG [START]` | writes the figures of a `make signoff` run from its build folder and output (runs/r17_excerpts.txt) |
-| `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 and R17 |
+| `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 to R21 |
 | `openroad -python -exit flow/probe_pin_wires.py DB` | a probe, not a sign-off check: lists signal pins of a routed database without a wire of their own net |
 
 Stages are redone only when the content of their inputs changes. `build/` holds every result and can be removed.
