@@ -633,6 +633,22 @@ following table.
        R21's database. The ceded figures of these notes other than the
        views are R15's where R21 printed the same (clock tree, static
        drop).
+   * - Antenna data of the abstract
+     - The LEF abstract that OpenROAD writes carries no antenna data: no
+       ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin. The top's
+       antenna check therefore sees no gate behind an input pin of the block
+       and no driver behind an output pin. Inside the block each input bit
+       drives the gate of a buffer or a hold delay cell (in base's netlist
+       of run R21, 90 connections to ``sg13g2_dlygate4sd3_1``, gate area
+       0.109 um2, 99 to ``sg13g2_buf_1``, 0.181 um2, and 19 to
+       ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_16``), so a
+       top-level wire of more than about 22 um2 of metal, joined to such a pin
+       before its driver is, breaks the kit's cumulative area ratio of 200. Each
+       output is driven by an ``sg13g2_buf_1`` (diffusion 0.709 um2). The
+       top places an antenna diode (``sg13g2_antennanp``) beside each input
+       pin of the block, or checks the nets that cross the block's edge in the
+       merged stream with the kit's antenna deck. The block's own antenna
+       check (stage 5_2) covers its wires only up to its pins.
    * - Power grid
      - Only static drop was analysed, with the TopMetal2 straps at the
        positions of section 6. Other offsets at the same pitch, dynamic drop
