@@ -40,13 +40,15 @@ R16  ceded, stage 5_6 removes runs of 3  routed     -0.041    -0.061    +0.044  
 R17  base, release run, db8a6e9          routed     +0.126    0.0       +0.004     0         0      791,058 cells
 R17  ceded, runs of 2 removed too        routed     -0.005    -0.005    +0.044     0         0      791,871 cells
 R19  ceded, stage 5_7 moves 4 buffers    routed     +0.113    0.0       +0.044     0         0      791,871 cells
-R20  both, ee82394, gatesim time-out    routed     +0.113    0.0       +0.004     0         0      ..
-R21  base, release 1.1, 15763d4         routed     +0.126    0.0       +0.004     0         0      791,058 cells
-R21  ceded, one setup pass in 5_6       routed     +0.113    0.0       +0.044     0         0      791,871 cells
+R20  both, ee82394, gatesim time-out     routed     +0.113    0.0       +0.004     0         0      ..
+R21  base, release 1.1, 15763d4          routed     +0.126    0.0       +0.004     0         0      791,058 cells
+R21  ceded, one setup pass in 5_6        routed     +0.113    0.0       +0.044     0         0      791,871 cells
+R22  base, empty build folder, 385fa33   routed     +0.126    0.0       +0.004     0         0      791,058 cells
+R22  ceded, same build                   routed     +0.113    0.0       +0.044     0         0      791,871 cells
 ===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
 Each run has a record in this folder whose name starts with its number
 (R14 is in R13's record). R13 base and R14 base figures are the flow's own
-extraction, not sign-off. R15's stage times are in its record. R16 and R17 reused the stages before 5_6 by their content keys (base's databases are R15's); their record is r16_r17_release.rst. R19 reused R17's stages and built stage 5_7 onward (base unchanged, R15's database); R18, a clean build stopped after 50 minutes, gave no figure; R20 judged R19's build again and timed out in gate-level simulation; R21 rebuilt stage 5_6 onward on R20's stages; their record is r19_r21_release.rst.
+extraction, not sign-off. R15's stage times are in its record. R16 and R17 reused the stages before 5_6 by their content keys (base's databases are R15's); their record is r16_r17_release.rst. R19 reused R17's stages and built stage 5_7 onward (base unchanged, R15's database); R18, a clean build stopped after 50 minutes, gave no figure; R20 judged R19's build again and timed out in gate-level simulation; R21 rebuilt stage 5_6 onward on R20's stages; their record is r19_r21_release.rst. R22 built commit 385fa33 from an empty build folder and wrote the databases of R15 and R21; probe P22 (the unchanged stage 5_1 with time stamps) and trials E22a to E22c, copies of stage 5_1 on R21's clock-tree databases that ran beside it and stopped at global route, are not in the table; their record is r22_release.rst.
 From R12 on every layout stage runs at 7 threads, which the Makefile pins;
 earlier runs used 7 or 8.
