@@ -26,7 +26,7 @@ folder (stages built there by R15, R19 and R21 on earlier commits with the same 
   left at the far end of weak drivers' nets next to those drivers (R19, R21, R22).
 - runs/signoff.csv holds base's figures from R15 and ceded's from a recording run on R19's build; the record group
   of R22 passed against them in both revisions, and the file was not recorded again from R22, whose databases are
-  those of R15 and R21. signoff/pending is empty.
+  those of R21's build folder. signoff/pending is empty.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS for both revisions with every stage
