@@ -96,7 +96,7 @@ Release 1.0 is tag `v1.0` on commit db8a6e9 (run R17): base `SIGNOFF PASS`, cede
 ## Targets and results
 
 Run R22 (commit 385fa33, release 1.2, `make signoff RELEASE=1` from an empty build folder) wrote the databases of
-R15 and R21 and gave their sign-off figures; where a row names R21, R22 gave the same figure. Figures come from run R21 (commit 15763d4, release 1.1, `make signoff RELEASE=1` on the stages of R20 kept by
+R21's build folder and gave their sign-off figures; where a row names R21, R22 gave the same figure. Figures come from run R21 (commit 15763d4, release 1.1, `make signoff RELEASE=1` on the stages of R20 kept by
 their content keys, stage 5_6 onward rebuilt) where R21 is named, and otherwise from run R15 (commit fc3d5b3,
 `make signoff` from an empty build folder); base's databases in R17 to R21 are R15's. R17 ran on commit db8a6e9,
 R19 on 0a8e117. Records in runs/. R16 ran on commit 895c46e, R12
