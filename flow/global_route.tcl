@@ -70,6 +70,18 @@ global_route -congestion_iterations $grt_iterations \
 # Repair on routed wire loads
 # ----------------------------------------------------------------------------
 
+# The first slew repair reroutes each net it changes at once. Where a new
+# route overflows a tile, the incremental router will not keep the overflow:
+# it routes the nets that cross that tile again, and more around them while
+# the overflow stays, up to 50 maze passes an update. In ceded this took
+# 3,733 s of the repair, nearly all at one tile of the pin edge of macro row
+# B (probe P22, record of run R22). This repair therefore reroutes with the
+# overflow allowed, and one whole global route after it removes the
+# overflow before the setup and hold repairs. global_route resets the
+# allowance on each call, so the later repairs route incrementally as
+# before (trial E22c: ceded's stage about 2,300 s instead of about 5,200 s).
+grt::set_allow_congestion 1
+
 # The routed wires detour around the SRAM rows, so some drivers sized on the
 # placement estimate are now far too weak. Each repair is legalised and its
 # nets routed again incrementally.
@@ -77,9 +89,11 @@ set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_overflow.rpt
+global_route -congestion_iterations $grt_iterations \
+  -congestion_report_file $report_dir/congestion_overflow.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100

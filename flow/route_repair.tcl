@@ -127,10 +127,17 @@ proc count_violations {report} {
 # Nets that a repair creates or changes have no extracted parasitics until
 # they are routed, so the repair sees them too fast. Each round therefore
 # repairs on fresh extraction, routes the changes and extracts again.
+# In shift mode the round runs while hold stays under its target at any
+# corner, since no later stage repairs shift hold (settings.tcl,
+# shift_hold_target); in func mode while any check fails.
 proc timing_met {} {
-  global cts_corners mode
+  global cts_corners mode shift_hold_target
+  set hold_target 0.0
+  if {$mode eq "shift"} {
+    set hold_target $shift_hold_target
+  }
   foreach corner $cts_corners {
-    if {[sta::worst_slack -min -corner $corner] < 0} {
+    if {[sta::worst_slack -min -corner $corner] < $hold_target} {
       return 0
     }
     if {$mode eq "func" && [sta::worst_slack -max -corner $corner] < 0} {
