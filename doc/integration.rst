@@ -14,17 +14,13 @@ west edge. It is delivered in two outline revisions, ``base`` and ``ceded``
 (section 5). The ports and their behaviour are defined in the interface
 specification, and the design behind them in the design specification.
 
-Measured figures in these notes come from run R15, in which ``make signoff``
-built both revisions from one synthesised netlist on commit fc3d5b3, from an
-empty build folder, and signed them off. A figure from another run names it.
-Run R17 (commit db8a6e9, release 1.0) rebuilt stage 5_6 onward of both
-revisions on R15's stages, run R19 (commit 0a8e117) added stage 5_7, and run
-R21 (commit 15763d4, release 1.1) rebuilt stage 5_6 onward with one setup
-pass: base's databases are R15's, and in ceded only stages 5_6 (53 buffers
-removed and a setup repair) and 5_7 (four buffers moved next to their
-drivers) changed the routed database; clock tree, insertion delay, skew and
-static drop are as in R15, power is 61.78 mW. The ceded hand-off views of
-section 8 are R21's. The release verdicts are in the README.
+Measured figures in these notes come from run R23, in which ``make signoff
+RELEASE=1`` built both revisions from one synthesised netlist on commit
+4dd4799 (release 1.3), from an empty build folder, and signed them off. A
+figure from another run names it. R23 wrote the databases of run R15 (commit
+fc3d5b3) through the clock tree, stage for stage, so that figures of the
+floorplan, pins, scan chains and clock tree before routing are R15's as well.
+The release verdicts are in the README.
 
 1. Connections
 ==============
@@ -195,23 +191,23 @@ those of the kit: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 
 The insertion delays measured by the project's clock check
 (``make check-clock``) on the final database of each revision with extracted
-wires in run R15 are listed in the following table.
+wires in run R23 are listed in the following table.
 
 =========  ====  =========  =======  =======  =======  ========
 Revision   Run   Clock      Corner   Min ns   Max ns   Skew ns
 =========  ====  =========  =======  =======  =======  ========
-base       R15   clk        slow     1.829    2.161    0.332
-base       R15   clk        typ      1.167    1.422    0.255
-base       R15   clk        fast     0.797    0.996    0.199
-base       R15   reg_clk    slow     2.064    2.145    0.081
-base       R15   reg_clk    typ      1.285    1.344    0.060
-base       R15   reg_clk    fast     0.871    0.918    0.046
-ceded      R15   clk        slow     1.790    2.150    0.360
-ceded      R15   clk        typ      1.144    1.394    0.249
-ceded      R15   clk        fast     0.782    0.955    0.173
-ceded      R15   reg_clk    slow     2.078    2.108    0.030
-ceded      R15   reg_clk    typ      1.297    1.320    0.023
-ceded      R15   reg_clk    fast     0.880    0.899    0.019
+base       R23   clk        slow     1.837    2.172    0.335
+base       R23   clk        typ      1.172    1.427    0.254
+base       R23   clk        fast     0.801    1.000    0.198
+base       R23   reg_clk    slow     2.059    2.138    0.079
+base       R23   reg_clk    typ      1.282    1.342    0.060
+base       R23   reg_clk    fast     0.870    0.917    0.047
+ceded      R23   clk        slow     1.765    2.114    0.349
+ceded      R23   clk        typ      1.126    1.371    0.246
+ceded      R23   clk        fast     0.769    0.942    0.173
+ceded      R23   reg_clk    slow     2.082    2.113    0.031
+ceded      R23   reg_clk    typ      1.300    1.323    0.023
+ceded      R23   reg_clk    fast     0.882    0.902    0.019
 =========  ====  =========  =======  =======  =======  ========
 
 The top plans its clock tree with 3.0 ns for this block. For the final tree
@@ -335,18 +331,18 @@ the following table.
        database of its revision, in all columns and in the header with the
        die outline. ``make pin-tables`` rewrites the tables from the final
        databases.
-     - passed on both revisions, 316 pins each (R15)
+     - passed on both revisions, 316 pins each (R15, R23)
    * - ``make check-revision``
      - The placed databases of both revisions. The 16 macros keep their
        position and orientation, and the north, south and west pins their
        position. Every east pin moves in by exactly the strip width of the
        outline report at the same height, so the east pins keep their order
        and spacing, and each lies on the east edge of the ceded die.
-     - passed, 16 macros, 316 pins, 85 east pins moved (R15)
+     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23)
    * - ``make check-floorplan``
      - Among its 13 items, no north, south or west pin in the strip, and the
        pin count of each edge.
-     - passed, both revisions (R15)
+     - passed, both revisions (R15, R23)
 
 Each comparison has a damaged input on which it must fail.
 ``make check-pins-bad`` swaps two east pins in a copy of a table, and
@@ -397,8 +393,8 @@ table.
 =========  ====  ======================  ======================  =============
 Revision   Run   VDD                     VSS                     Power
 =========  ====  ======================  ======================  =============
-base       R15   0.058% (0.695 mV)       0.059% (0.702 mV)       62.70 mW
-ceded      R15   0.049% (0.593 mV)       0.052% (0.624 mV)       61.79 mW
+base       R23   0.058% (0.692 mV)       0.058% (0.699 mV)       62.73 mW
+ceded      R23   0.049% (0.591 mV)       0.052% (0.622 mV)       61.75 mW
 =========  ====  ======================  ======================  =============
 
 The power is the sign-off's figure for the workload bench run at the typical
@@ -503,10 +499,9 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
-In run R15 both folders passed the check, and in runs R19 and R21 both
-again (ceded from its new database, base from R15's). The differences between the model
-and the routed database (model less routed setup slack, in ns; base R15,
-ceded R21, equal to R19's) are listed in
+In runs R15, R19, R21, R22 and R23 both folders passed the check. The
+differences between the model and the routed database (model less routed
+setup slack, in ns; run R23) are listed in
 the following table. The routed figures without derates are those of the
 same timing as the model; the last columns apply the sign-off's derates of
 0.95 and 1.05, which the model does not hold. A top that times the block from
@@ -516,34 +511,34 @@ of each budget in hand.
 ========  ======  ===================  ===============  =================
 Revision  Corner  Path                 Without derates  Derates 0.95/1.05
 ========  ======  ===================  ===============  =================
-base      slow    ``buf_ready`` in     -0.011           +0.219
+base      slow    ``buf_ready`` in     -0.012           +0.218
 base      slow    ``drop_buf[2]`` out  +0.032           +0.172
-base      typ     ``buf_ready`` in     -0.007           +0.137
+base      typ     ``buf_ready`` in     -0.007           +0.134
 base      typ     ``drop_buf[2]`` out  +0.018           +0.107
-base      fast    ``buf_ready`` in     -0.003           +0.091
-base      fast    ``drop_buf[2]`` out  +0.009           +0.069
+base      fast    ``buf_ready`` in     -0.003           +0.090
+base      fast    ``drop_buf[2]`` out  +0.009           +0.068
 ceded     slow    ``buf_ready`` in     -0.011           +0.223
-ceded     slow    ``drop_buf[2]`` out  +0.032           +0.172
+ceded     slow    ``drop_buf[2]`` out  +0.031           +0.173
 ceded     typ     ``buf_ready`` in     -0.007           +0.137
-ceded     typ     ``drop_buf[2]`` out  +0.017           +0.106
+ceded     typ     ``drop_buf[2]`` out  +0.018           +0.108
 ceded     fast    ``buf_ready`` in     -0.003           +0.090
-ceded     fast    ``drop_buf[2]`` out  +0.010           +0.069
+ceded     fast    ``drop_buf[2]`` out  +0.009           +0.070
 ========  ======  ===================  ===============  =================
 
 The sizes of the files of each folder are listed in the following table, in
-bytes (base R15, ceded R21).
+bytes (run R23).
 
 ==================  ==========  ==========
 File                base        ceded
 ==================  ==========  ==========
-``aqm.gds``         68,327,912  67,235,288
+``aqm.gds``         68,297,330  66,949,896
 ``aqm.lef``         54,090      53,860
-``aqm.v``           5,923,652   5,911,204
-``aqm_physical.v``  13,551,222  12,657,803
-``aqm_slow.spef``   52,376,943  52,968,530
-``aqm_typ.spef``    52,387,861  52,979,593
-``aqm_fast.spef``   52,409,550  53,003,023
-``aqm_slow.lib``    231,842     231,843
+``aqm.v``           5,923,654   5,908,336
+``aqm_physical.v``  13,548,352  12,657,091
+``aqm_slow.spef``   52,298,364  52,599,475
+``aqm_typ.spef``    52,310,230  52,610,441
+``aqm_fast.spef``   52,331,110  52,632,483
+``aqm_slow.lib``    231,842     231,844
 ``aqm_typ.lib``     231,840     231,840
 ``aqm_fast.lib``    231,842     231,842
 ``aqm_func.sdc``    124,531     122,959
@@ -556,7 +551,7 @@ File                base        ceded
 The block has full scan in 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the west edge. The 5,778 flops are split over the
 chains as listed in the following table, with the same lengths in both
-revisions (run R15).
+revisions (runs R15 and R23).
 
 ==================  ===========  ==============================================
 Chains              Flops each   Content
@@ -580,7 +575,7 @@ must bring both to the pins from one tester source with matched arrival. An
 offset between them at the pins comes out of the hold margin of the paths
 between the two clocks. The project's scan shift simulation passed through
 all eight chains on the final netlists of both revisions, 803 shift cycles
-with no SRAM enabled (run R15).
+with no SRAM enabled (runs R15 and R23).
 
 In ``test_mode`` the reset synchronisers are bypassed, so that ``rst_n`` and
 ``reg_rst_n`` act directly from the tester. During shift both ports of each
@@ -606,11 +601,11 @@ following table.
    * - DRC rule set
      - A release run of the ``signoff`` command runs 590 rules of the kit's
        deck on a layout of over 10,000 cells and leaves out the kit's extra
-       rules. The full 862 rules ran with 0 violations on base's GDS (run
-       R15, the GDS of release 1.1) and on ceded's GDS of run R19, which
-       differs from release 1.1's by the pin swaps of two setup passes that
-       R21 does not make. Ceded's GDS of release 1.1 has had the 590 rules
-       only.
+       rules. The full 862 rules ran with 0 violations on base's GDS of run
+       R15 and on ceded's GDS of runs R19 and R21 (the layout of releases
+       1.1 and 1.2, checked on R22's build folder beside run R23). R23's
+       layouts of both revisions, those of release 1.3, have had the 590
+       rules only.
    * - Fill and density
      - The layout holds standard-cell filler only, with no metal fill on
        Metal1 to Metal5 or TopMetal1 and no Activ or GatPoly fill. The
@@ -626,13 +621,10 @@ following table.
        budgets of section 2 passes through an SRAM, since each port meets a
        flop.
    * - Ceded setup
-     - Run R15 missed setup at the slow corner by 0.110 ns in ceded, and
-       R17 by 0.005 ns, on paths from the forwarding window of
-       ``flow_update`` to the list heads of ``scheduler``. Runs R19 and
-       R21 meet it by +0.113 ns after stage 5_7; the ceded views carry
-       R21's database. The ceded figures of these notes other than the
-       views are R15's where R21 printed the same (clock tree, static
-       drop).
+     - Run R15 missed setup at the slow corner by 0.110 ns in ceded, on
+       paths from the forwarding window of ``flow_update`` to the list
+       heads of ``scheduler``. Run R23 meets it by +0.133 ns after the
+       repair rounds on extracted wires, with no setup ECO.
    * - Antenna data of the abstract
      - The LEF abstract that OpenROAD writes carries no antenna data: no
        ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin. The top's
@@ -658,8 +650,8 @@ following table.
        not over the port registers alone. The difference between the two has
        not been measured.
    * - Shift hold at the fast corner
-     - Base holds by +0.004 ns in ``shift`` at the fast corner, on the
+     - Base holds by +0.020 ns in ``shift`` at the fast corner, on the
        register port's held write data (``reg_clk``) into a ``clk``
-       configuration register (run R15). The margin assumes both clock pins
-       driven from one tester source with matched arrival (section 9); any
-       offset between them comes out of it.
+       configuration register (run R23; ceded +0.052 ns). The margin
+       assumes both clock pins driven from one tester source with matched
+       arrival (section 9); any offset between them comes out of it.
