@@ -13,13 +13,14 @@ read_kit slow
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
-# Factors apply to the values already scaled, so each is taken relative to
-# the one before.
-set applied 1.0
+# Each factor applies to the extracted values, not to those of the corner
+# written before: with the factor taken relative to the one before, the fast
+# SPEF of a slow-then-fast extraction held 0.88 / 1.12 = 0.786 of the
+# extracted capacitance instead of 0.88, 12% under sign-off's on every net
+# (run R23, base), and the flow read hold at the fast corner up to 25 ps
+# above sign-off (record of run R23).
 foreach corner $::env(CORNERS) {
   set factor [dict get $rc_cap_factor $corner]
-  set step [expr {$factor / $applied}]
-  adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
-  set applied $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $::env(SPEF_DIR)/$corner.spef
 }

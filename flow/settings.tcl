@@ -309,12 +309,11 @@ set eco_hold_margin          0.05
 set eco_rounds               {func 3 shift 1}
 
 # Hold in shift below which the shift round runs. With a target of 0 the
-# round was skipped in base, whose shift hold at the fast corner then read
-# +0.011 ns here and +0.004 ns at sign-off, on a reg_clk to clk path of the
-# register port's held data (run R22). The round repairs to the hold margin
-# above; this target keeps sign-off's shift hold at the fast corner above
-# R10's +0.035 ns with the 7 ps by which this extraction read more than
-# sign-off's.
+# round was skipped in base, whose shift hold at the fast corner read +0.004
+# ns at sign-off on a reg_clk to clk path of the register port's held data
+# (run R22). With this target run R23 read +0.045 ns here and +0.020 ns at
+# sign-off on such a path: the fast-corner SPEF of the repair stages held
+# 1/1.12 of sign-off's capacitance, which extract.tcl corrects after R23.
 set shift_hold_target        0.05
 
 # ----------------------------------------------------------------------------
