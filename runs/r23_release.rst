@@ -40,8 +40,13 @@ base's sign-off. Output in ``runs/r23_excerpts.txt``.
 
 Every own check passed and failed its damaged input (``runs/r23_excerpts.txt``).
 The record group passed in both revisions against ``runs/signoff.csv`` as it
-stood (base from R15, ceded from the recording run on R19's build); recording
-runs on R23's build followed (below). ``lock`` is not applicable in a clone
+stood (base from R15, ceded from the recording run on R19's build).
+Recording runs on R23's build (``signoff run signoff/aqm.toml -D
+variant=REVISION --record -j 7``, one for each revision, side by side from
+11:14 UTC) passed 26 checks (DRC running; goals and record come last); a
+run that is not a release runs the
+kit's extra DRC rules as well, which had not ended at 12:45 UTC, and both
+runs were stopped then, so ``runs/signoff.csv`` was not recorded from R23. ``lock`` is not applicable in a clone
 outside the project's own tree; ``signoff lock`` passes in the project.
 
 Beside R23 ran probe P23 and trial E23a (below, 2 to 4 threads at the lowest

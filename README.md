@@ -28,9 +28,11 @@ figures written by `flow/release_record.py` into runs/r23_excerpts.txt).
   shift round of stage 5_4 runs while shift hold is under 0.05 ns.
 - Commits after 4dd4799 correct the fast-corner scale of `flow/extract.tcl` and add probes; they have not been
   built, and every figure here is from commit 4dd4799 unless a row says otherwise.
-- runs/signoff.csv holds the figures of recording runs on R23's build (`signoff run --record`, both revisions); the
-  record group of R23 itself passed against the file as it stood before (base from R15, ceded from R19).
-  signoff/pending is empty.
+- runs/signoff.csv still holds base's figures from R15 and ceded's from the recording run on R19's build; R23's record
+  group passed against them in both revisions (every main figure within 2%). Recording runs on R23's build
+  (`signoff run --record`, not a release run) had passed 26 checks after 80 minutes, with DRC running and goals and
+  record still to come, and were stopped in the kit's extra DRC rules, which a run that is not a release runs in full (over two hours a revision); the file was
+  not recorded from R23 (open). signoff/pending is empty.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS for both revisions with every stage
@@ -66,6 +68,7 @@ Open, in order:
 - The global router wrote the congestion report of two incremental routes in ceded's stage 5_3 to two files with
   garbage names in the working tree, so the hand-off manifests of R23 give the commit with `-dirty` (the tracked files
   were those of the commit).
+- runs/signoff.csv is not recorded from R23 (above); its record group passes against R15's and R19's figures.
 - The buffer runs come from the setup repair of the rounds in stage 5_3, and the far buffers of weak drivers from
   the placement repair; stages 5_6 and 5_7 mend them after the fact when they occur (in R23 they found nothing in
   either revision), and the repairs themselves are unchanged.
@@ -189,7 +192,8 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 to R23 |
 | `openroad -python -exit flow/probe_pin_wires.py DB` | a probe, not a sign-off check: lists signal pins of a routed database without a wire of their own net |
 | `openroad -no_init -exit flow/probe_estimate_scale.tcl` | a probe, not a sign-off check: global-route estimate against extraction at the worst 100 endpoints of a routed database, with the estimate's R and C scaled (probe P23; usage in its header) |
-| `flow/probe_spef_ratio.py EXTRACTED.spef ESTIMATED.spef` | a probe: extracted over estimated capacitance and resistance, net by net, by net size (probe P23) |
+| `flow/probe_spef_ratio.py EXTRACTED.spef ESTIMATED.spef` | a probe: extracted over estimated capacitance and resistance, net by net, by net size (probe P23); any two SPEF files of one database, first over second |
+| `openroad -no_init -exit flow/probe_path_slack.tcl` | a probe: the hold path between two pins on a given SPEF, clock paths expanded (usage in its header) |
 
 Stages are redone only when the content of their inputs changes. `build/` holds every result and can be removed.
 Every layout stage runs at 7 threads, pinned in the Makefile, at which two runs of the same inputs wrote the same databases through global route (run R12), and run R15 on another machine wrote the same clock-tree databases as R12 and R13.
