@@ -95,7 +95,7 @@ proc set_parasitics_estimate {} {
     }
     dict for {layer rc} $rc_fit_layers {
       lassign $rc r c
-      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}] {*}$flag
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale * $::rc_grt_cap_factor}] {*}$flag
     }
     foreach via {Via1 Via2 Via3 Via4} {
       set_layer_rc -via $via -resistance $rc_fit_via {*}$flag
@@ -133,4 +133,19 @@ proc read_constraints {{sdc constraints/func.sdc}} {
     exit 1
   }
   puts "read_constraints: $sdc clean (clock_tree_built $::clock_tree_built)"
+}
+
+# ----------------------------------------------------------------------------
+# Congestion report of incremental global routes
+# ----------------------------------------------------------------------------
+
+# The incremental global routes inside repair_design and repair_timing write
+# a congestion report when they overflow. With no report file given before
+# them, OpenROAD wrote those reports into the working tree under names read
+# from unset memory (ceded, stage 5_3 of run R23). A stage that repairs on
+# global-route wires names the file first; the name is kept in a global
+# variable, so that the string stays alive for the whole session.
+proc name_incremental_congestion_report {path} {
+  set ::incremental_congestion_report $path
+  grt::set_congestion_report_file $::incremental_congestion_report
 }

@@ -34,6 +34,7 @@ set_parasitics_estimate
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 file mkdir $report_dir
+name_incremental_congestion_report $report_dir/congestion_incremental.rpt
 
 set move_margin       0.10
 set move_min_distance 30.0
@@ -236,6 +237,7 @@ proc move_pass {pass} {
   puts "eco_move: pass $pass, $moved instances new or moved, [dict size $changed] nets to route again"
   set eco_report $report_dir/drt_violations_eco_move.rpt
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco_move.rpt
+  name_incremental_congestion_report $report_dir/congestion_overflow_eco_move.rpt
   set options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
   file delete -force $eco_report
   route_eco $options

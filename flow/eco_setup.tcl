@@ -19,6 +19,7 @@ set_parasitics_estimate
 
 set block [ord::get_db_block]
 file mkdir $report_dir
+name_incremental_congestion_report $report_dir/congestion_incremental.rpt
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -324,6 +325,7 @@ proc eco_pass {pass} {
   # 14 swaps and no counted net).
   puts "eco_setup: pass $pass, [dict size $changed] nets to route again"
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco_setup.rpt
+  name_incremental_congestion_report $report_dir/congestion_overflow_eco_setup.rpt
   set options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report]
   file delete -force $eco_report
   route_eco $options

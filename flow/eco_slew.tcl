@@ -14,6 +14,7 @@ set_parasitics_estimate
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $report_dir
+name_incremental_congestion_report $report_dir/congestion_incremental.rpt
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -114,6 +115,7 @@ for {set pass 1} {$pass <= $eco_slew_passes && [llength $violators] > 0} {incr p
     }
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco_slew.rpt
+  name_incremental_congestion_report $report_dir/congestion_overflow_eco_slew.rpt
 
   detailed_route -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $eco_report
   set antenna_rounds 0

@@ -63,8 +63,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 file mkdir $report_dir
+name_incremental_congestion_report $report_dir/congestion_incremental.rpt
 global_route -congestion_iterations $grt_iterations \
   -congestion_report_file $report_dir/congestion_overflow.rpt -verbose
+name_incremental_congestion_report $report_dir/congestion_overflow.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on routed wire loads
@@ -92,8 +94,10 @@ global_connect
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_overflow.rpt
+name_incremental_congestion_report $report_dir/congestion_overflow.rpt
 global_route -congestion_iterations $grt_iterations \
   -congestion_report_file $report_dir/congestion_overflow.rpt -verbose
+name_incremental_congestion_report $report_dir/congestion_overflow.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
@@ -102,6 +106,7 @@ global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow.rpt
+name_incremental_congestion_report $report_dir/congestion_overflow.rpt
 
 # Legalising the hold cells moves their neighbours, and the rerouted nets can
 # lose what the first round gained, so setup is repaired once more. Buffer
@@ -114,6 +119,7 @@ global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow.rpt
+name_incremental_congestion_report $report_dir/congestion_overflow.rpt
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

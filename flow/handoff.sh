@@ -87,9 +87,13 @@ done
 # ----------------------------------------------------------------------------
 
 commit=$(git rev-parse HEAD) || fail "no git commit"
-if [ -n "$(git status --porcelain)" ]; then
+# A change to a tracked file marks the build dirty. Untracked files are not
+# read by any stage (each stage is keyed by tracked inputs), so they are only
+# counted in the manifest.
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
     commit=$commit-dirty
 fi
+untracked=$(git status --porcelain --untracked-files=all | grep -c '^??')
 database_sum=$(sha256sum "$database" | cut -d' ' -f1)
 
 {
@@ -100,6 +104,7 @@ database_sum=$(sha256sum "$database" | cut -d' ' -f1)
     printf '%-12s %s\n' block "$top"
     printf '%-12s %s\n' revision "$variant"
     printf '%-12s %s\n' commit "$commit"
+    printf '%-12s %s\n' untracked "$untracked files in the working tree, read by no stage"
     printf '%-12s %s\n' database "$database"
     printf '%-12s %s\n' sha256 "$database_sum"
     echo

@@ -27,6 +27,7 @@ set_parasitics_estimate
 
 set block [ord::get_db_block]
 file mkdir $report_dir
+name_incremental_congestion_report $report_dir/congestion_incremental.rpt
 
 proc slack_table {file} {
   global cts_corners
@@ -231,6 +232,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "route_repair: round $round, [dict size $changed] nets to route again"
 
   global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_eco.rpt
+  name_incremental_congestion_report $report_dir/congestion_overflow_eco.rpt
   route_eco $route_options
 
   write_db $::env(OUT_DB)

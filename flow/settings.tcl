@@ -256,9 +256,25 @@ set grt_iterations           50
 # ceded R12, every fifth signal net: 1.10 on nets of 10 to 30 fF, 1.06 to
 # 1.07 above), part the capture clock (0.13 ns less insertion extracted than
 # estimated on the worst path), the rest slew carried along 20 to 25 stages.
-# The margin covers the measured gap, so that the rounds after detailed
-# routing start near zero instead of 0.4 to 0.6 ns below it.
-set grt_setup_margin         0.80
+# The margin covered the measured gap (0.80 up to run R23), so that the
+# rounds after detailed routing started near zero instead of 0.4 to 0.6 ns
+# below it. Since the wire capacitance of the global-route estimate is
+# raised by rc_grt_cap_factor below, most of that gap is in the estimate
+# itself: trial E23a (base, from R22's clock tree) read the global-route
+# and extracted slack of the worst 100 endpoints 0.002 ns apart on average
+# (largest 0.238 ns), so the margin keeps only the rest of the gap.
+set grt_setup_margin         0.35
+
+# Capacitance factor of the global-route estimate (set_layer_rc, read only
+# by estimate_parasitics -global_routing; the placement estimate of
+# set_wire_rc is unchanged). The fit of flow/fit_rc.py is per layer on
+# whole nets, but global-route wires leave out the detours, via stacks and
+# neighbour coupling of detailed routing. Probe P23 on R22's routed
+# databases: with the layer capacitances x1.15 the mean difference between
+# global-route and extracted slack at the worst 100 endpoints was 0.074 ns
+# (base) and 0.106 ns (ceded), with x1.18 -0.007 and 0.031 ns; x1.15 keeps
+# the estimate on the safe side in ceded and near zero in base.
+set rc_grt_cap_factor        1.15
 
 # Routing layers blocked in the gap between the rows and the macros
 set macro_gap_blocked_layers {Metal4}
