@@ -14,12 +14,13 @@ west edge. It is delivered in two outline revisions, ``base`` and ``ceded``
 (section 5). The ports and their behaviour are defined in the interface
 specification, and the design behind them in the design specification.
 
-Measured figures in these notes come from run R23, in which ``make signoff
+Measured figures in these notes come from run R24, in which ``make signoff
 RELEASE=1`` built both revisions from one synthesised netlist on commit
-4dd4799 (release 1.3), from an empty build folder, and signed them off. A
-figure from another run names it. R23 wrote the databases of run R15 (commit
-fc3d5b3) through the clock tree, stage for stage, so that figures of the
-floorplan, pins, scan chains and clock tree before routing are R15's as well.
+3c20a19 (release 1.4), from an empty build folder, and signed them off. A
+figure from another run names it. R24 wrote the placement and clock tree of
+run R15 (commit fc3d5b3) again (R23 with equal checksums, R24 with equal
+DEF), so that figures of the floorplan, pins, scan chains and clock tree
+before routing are R15's as well.
 The release verdicts are in the README.
 
 1. Connections
@@ -191,23 +192,23 @@ those of the kit: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 
 The insertion delays measured by the project's clock check
 (``make check-clock``) on the final database of each revision with extracted
-wires in run R23 are listed in the following table.
+wires in run R24 are listed in the following table.
 
 =========  ====  =========  =======  =======  =======  ========
 Revision   Run   Clock      Corner   Min ns   Max ns   Skew ns
 =========  ====  =========  =======  =======  =======  ========
-base       R23   clk        slow     1.837    2.172    0.335
-base       R23   clk        typ      1.172    1.427    0.254
-base       R23   clk        fast     0.801    1.000    0.198
-base       R23   reg_clk    slow     2.059    2.138    0.079
-base       R23   reg_clk    typ      1.282    1.342    0.060
-base       R23   reg_clk    fast     0.870    0.917    0.047
-ceded      R23   clk        slow     1.765    2.114    0.349
-ceded      R23   clk        typ      1.126    1.371    0.246
-ceded      R23   clk        fast     0.769    0.942    0.173
-ceded      R23   reg_clk    slow     2.082    2.113    0.031
-ceded      R23   reg_clk    typ      1.300    1.323    0.023
-ceded      R23   reg_clk    fast     0.882    0.902    0.019
+base       R24   clk        slow     1.811    2.107    0.295
+base       R24   clk        typ      1.155    1.388    0.233
+base       R24   clk        fast     0.787    0.971    0.184
+base       R24   reg_clk    slow     2.060    2.145    0.084
+base       R24   reg_clk    typ      1.283    1.346    0.064
+base       R24   reg_clk    fast     0.870    0.921    0.050
+ceded      R24   clk        slow     1.767    2.170    0.403
+ceded      R24   clk        typ      1.127    1.414    0.287
+ceded      R24   clk        fast     0.770    0.975    0.205
+ceded      R24   reg_clk    slow     2.077    2.107    0.030
+ceded      R24   reg_clk    typ      1.297    1.320    0.023
+ceded      R24   reg_clk    fast     0.880    0.899    0.019
 =========  ====  =========  =======  =======  =======  ========
 
 The top plans its clock tree with 3.0 ns for this block. For the final tree
@@ -331,18 +332,18 @@ the following table.
        database of its revision, in all columns and in the header with the
        die outline. ``make pin-tables`` rewrites the tables from the final
        databases.
-     - passed on both revisions, 316 pins each (R15, R23)
+     - passed on both revisions, 316 pins each (R15, R23, R24)
    * - ``make check-revision``
      - The placed databases of both revisions. The 16 macros keep their
        position and orientation, and the north, south and west pins their
        position. Every east pin moves in by exactly the strip width of the
        outline report at the same height, so the east pins keep their order
        and spacing, and each lies on the east edge of the ceded die.
-     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23)
+     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23, R24)
    * - ``make check-floorplan``
      - Among its 13 items, no north, south or west pin in the strip, and the
        pin count of each edge.
-     - passed, both revisions (R15, R23)
+     - passed, both revisions (R15, R23, R24)
 
 Each comparison has a damaged input on which it must fail.
 ``make check-pins-bad`` swaps two east pins in a copy of a table, and
@@ -393,8 +394,8 @@ table.
 =========  ====  ======================  ======================  =============
 Revision   Run   VDD                     VSS                     Power
 =========  ====  ======================  ======================  =============
-base       R23   0.058% (0.692 mV)       0.058% (0.699 mV)       62.73 mW
-ceded      R23   0.049% (0.591 mV)       0.052% (0.622 mV)       61.75 mW
+base       R24   0.063% (0.759 mV)       0.058% (0.699 mV)       62.70 mW
+ceded      R24   0.050% (0.596 mV)       0.052% (0.621 mV)       61.80 mW
 =========  ====  ======================  ======================  =============
 
 The power is the sign-off's figure for the workload bench run at the typical
@@ -499,9 +500,9 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
-In runs R15, R19, R21, R22 and R23 both folders passed the check. The
+In runs R15, R19, R21, R22, R23 and R24 both folders passed the check. The
 differences between the model and the routed database (model less routed
-setup slack, in ns; run R23) are listed in
+setup slack, in ns; run R24) are listed in
 the following table. The routed figures without derates are those of the
 same timing as the model; the last columns apply the sign-off's derates of
 0.95 and 1.05, which the model does not hold. A top that times the block from
@@ -511,34 +512,34 @@ of each budget in hand.
 ========  ======  ===================  ===============  =================
 Revision  Corner  Path                 Without derates  Derates 0.95/1.05
 ========  ======  ===================  ===============  =================
-base      slow    ``buf_ready`` in     -0.012           +0.218
-base      slow    ``drop_buf[2]`` out  +0.032           +0.172
-base      typ     ``buf_ready`` in     -0.007           +0.134
-base      typ     ``drop_buf[2]`` out  +0.018           +0.107
-base      fast    ``buf_ready`` in     -0.003           +0.090
+base      slow    ``buf_ready`` in     -0.011           +0.227
+base      slow    ``drop_buf[2]`` out  +0.032           +0.171
+base      typ     ``buf_ready`` in     -0.007           +0.141
+base      typ     ``drop_buf[2]`` out  +0.018           +0.106
+base      fast    ``buf_ready`` in     -0.003           +0.093
 base      fast    ``drop_buf[2]`` out  +0.009           +0.068
-ceded     slow    ``buf_ready`` in     -0.011           +0.223
-ceded     slow    ``drop_buf[2]`` out  +0.031           +0.173
-ceded     typ     ``buf_ready`` in     -0.007           +0.137
-ceded     typ     ``drop_buf[2]`` out  +0.018           +0.108
-ceded     fast    ``buf_ready`` in     -0.003           +0.090
+ceded     slow    ``buf_ready`` in     -0.015           +0.224
+ceded     slow    ``drop_buf[2]`` out  +0.032           +0.175
+ceded     typ     ``buf_ready`` in     -0.008           +0.140
+ceded     typ     ``drop_buf[2]`` out  +0.018           +0.109
+ceded     fast    ``buf_ready`` in     -0.005           +0.093
 ceded     fast    ``drop_buf[2]`` out  +0.009           +0.070
 ========  ======  ===================  ===============  =================
 
 The sizes of the files of each folder are listed in the following table, in
-bytes (run R23).
+bytes (run R24).
 
 ==================  ==========  ==========
 File                base        ceded
 ==================  ==========  ==========
-``aqm.gds``         68,297,330  66,949,896
+``aqm.gds``         68,351,200  67,085,984
 ``aqm.lef``         54,090      53,860
-``aqm.v``           5,923,654   5,908,336
-``aqm_physical.v``  13,548,352  12,657,091
-``aqm_slow.spef``   52,298,364  52,599,475
-``aqm_typ.spef``    52,310,230  52,610,441
-``aqm_fast.spef``   52,331,110  52,632,483
-``aqm_slow.lib``    231,842     231,844
+``aqm.v``           5,927,368   5,912,692
+``aqm_physical.v``  13,554,397  12,662,916
+``aqm_slow.spef``   52,384,192  52,793,544
+``aqm_typ.spef``    52,395,453  52,803,963
+``aqm_fast.spef``   52,417,332  52,827,259
+``aqm_slow.lib``    231,842     231,842
 ``aqm_typ.lib``     231,840     231,840
 ``aqm_fast.lib``    231,842     231,842
 ``aqm_func.sdc``    124,531     122,959
@@ -551,7 +552,7 @@ File                base        ceded
 The block has full scan in 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the west edge. The 5,778 flops are split over the
 chains as listed in the following table, with the same lengths in both
-revisions (runs R15 and R23).
+revisions (runs R15, R23 and R24).
 
 ==================  ===========  ==============================================
 Chains              Flops each   Content
@@ -575,7 +576,7 @@ must bring both to the pins from one tester source with matched arrival. An
 offset between them at the pins comes out of the hold margin of the paths
 between the two clocks. The project's scan shift simulation passed through
 all eight chains on the final netlists of both revisions, 803 shift cycles
-with no SRAM enabled (runs R15 and R23).
+with no SRAM enabled (runs R15, R23 and R24).
 
 In ``test_mode`` the reset synchronisers are bypassed, so that ``rst_n`` and
 ``reg_rst_n`` act directly from the tester. During shift both ports of each
@@ -601,11 +602,11 @@ following table.
    * - DRC rule set
      - A release run of the ``signoff`` command runs 590 rules of the kit's
        deck on a layout of over 10,000 cells and leaves out the kit's extra
-       rules. The full 862 rules ran with 0 violations on base's GDS of run
-       R15 and on ceded's GDS of runs R19 and R21 (the layout of releases
-       1.1 and 1.2, checked on R22's build folder beside run R23). R23's
-       layouts of both revisions, those of release 1.3, have had the 590
-       rules only.
+       rules. The full 862 rules ran with 0 violations on both revisions'
+       GDS of run R24 (release 1.4) in DRC-only runs of the ``signoff``
+       command, as they had on base's GDS of run R15 and on ceded's GDS of
+       runs R19 and R21. R23's layouts (release 1.3) have had the 590 rules
+       only.
    * - Fill and density
      - The layout holds standard-cell filler only, with no metal fill on
        Metal1 to Metal5 or TopMetal1 and no Activ or GatPoly fill. The
@@ -623,8 +624,11 @@ following table.
    * - Ceded setup
      - Run R15 missed setup at the slow corner by 0.110 ns in ceded, on
        paths from the forwarding window of ``flow_update`` to the list
-       heads of ``scheduler``. Run R23 meets it by +0.133 ns after the
-       repair rounds on extracted wires, with no setup ECO.
+       heads of ``scheduler``. Run R23 met it by +0.133 ns after the
+       repair rounds on extracted wires, with no setup ECO. Run R24 meets
+       it by +0.120 ns after the setup ECO (stage 5_6 removed 35 buffers in
+       runs, stage 5_7 moved 4 buffers next to their drivers); its repair
+       rounds ended at -0.074 ns.
    * - Antenna data of the abstract
      - The LEF abstract that OpenROAD writes carries no antenna data: no
        ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin. The top's
@@ -650,8 +654,8 @@ following table.
        not over the port registers alone. The difference between the two has
        not been measured.
    * - Shift hold at the fast corner
-     - Base holds by +0.020 ns in ``shift`` at the fast corner, on the
+     - Base holds by +0.054 ns in ``shift`` at the fast corner, on the
        register port's held write data (``reg_clk``) into a ``clk``
-       configuration register (run R23; ceded +0.052 ns). The margin
+       configuration register (run R24; ceded +0.047 ns). The margin
        assumes both clock pins driven from one tester source with matched
        arrival (section 9); any offset between them comes out of it.

@@ -8,86 +8,82 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 
 ![Routed base revision](runs/img/base_routed.png)
 
-*Routed base revision (run R23): four SRAM rows with the corridor in the middle, logic bands between them.*
+*Routed base revision (run R24): four SRAM rows with the corridor in the middle, logic bands between them.*
 
 ## Status
 
-**Release 1.3 (tag `v1.3`, commit 4dd4799): both revisions give SIGNOFF PASS under the release bars from one
-build of one commit from an empty build folder, in 232 minutes (run R23).** The RTL is frozen at commit 496c66d.
-R23 is `make signoff RELEASE=1` in a fresh clone of commit 4dd4799 with an empty build folder, each layout stage at 7
-threads, both sign-offs with `--release`, on a machine of 15 cores and 47 GiB (record: runs/r23_release.rst,
-figures written by `flow/release_record.py` into runs/r23_excerpts.txt).
+**Release 1.4 (tag `v1.4`, commit 3c20a19): both revisions give SIGNOFF PASS under the release bars from one
+build of one commit from an empty build folder, in 240 minutes (run R24).** The RTL is frozen at commit 496c66d.
+R24 is `make signoff RELEASE=1` in a fresh clone of commit 3c20a19 with an empty build folder, each layout stage at 7
+threads, both sign-offs with `--release`, on a machine of 15 cores and 47 GiB (record: runs/r24_release.rst,
+figures written by `flow/release_record.py` into runs/r24_excerpts.txt).
 
-- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R23).
-  Setup +0.236 ns at the slow corner; hold in `shift` at the fast corner +0.020 ns.
-- ceded: `SIGNOFF PASS aqm-ceded: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R23).
-  Setup +0.133 ns at the slow corner, reached by the repair rounds of stage 5_3; the setup ECO (5_6) and the buffer
-  moves (5_7) found nothing to do.
-- Against release 1.2 (R22, 301 min), commit 4dd4799 changes two stages: the first slew repair of stage 5_1 reroutes
-  with congestion allowed and one whole global route follows it (ceded's stage 1,733 s instead of 4,990 s), and the
-  shift round of stage 5_4 runs while shift hold is under 0.05 ns.
-- Commits after 4dd4799 correct the fast-corner scale of `flow/extract.tcl` and add probes; they have not been
-  built, and every figure here is from commit 4dd4799 unless a row says otherwise.
-- runs/signoff.csv still holds base's figures from R15 and ceded's from the recording run on R19's build; R23's record
-  group passed against them in both revisions (every main figure within 2%). Recording runs on R23's build
-  (`signoff run --record`, not a release run) had passed 26 checks after 80 minutes, with DRC running and goals and
-  record still to come, and were stopped in the kit's extra DRC rules, which a run that is not a release runs in full (over two hours a revision); the file was
-  not recorded from R23 (open). signoff/pending is empty.
+- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R24).
+  Setup +0.253 ns at the slow corner; hold at the fast corner +0.051 ns in `func` and +0.054 ns in `shift`.
+- ceded: `SIGNOFF PASS aqm-ceded: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R24).
+  Setup +0.120 ns at the slow corner, reached by the ECO stages: the repair rounds of stage 5_3 ended at -0.074 ns,
+  stage 5_6 removed 35 buffers in runs (+0.066 ns) and stage 5_7 moved 4 buffers next to their drivers. Hold at the
+  fast corner +0.052 ns in `func` and +0.047 ns in `shift`.
+- Against release 1.3 (R23, 232 min), commit 3c20a19 multiplies the layer capacitances of the global-route estimate
+  by 1.15 and lowers the setup margin of the repair at global route from 0.80 to 0.35 ns, writes the fast SPEF of
+  the repair stages with sign-off's capacitance (0.786 of the extracted values before, 0.88 now), and names the
+  congestion report of incremental global routes, so that no stage writes into the working tree.
+- runs/signoff.csv is recorded from R24's build folder (`signoff run --record --only` with the checks that give the
+  16 figures of each revision; runs/r24_release.rst). signoff/pending is empty.
+- Commits after 3c20a19 change only the README, the records and the documents; every figure here is from commit
+  3c20a19 (R24) unless a row names another run.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size and its freeze,
 constraints for the `func` and `shift` modes, the flow from synthesis to GDS for both revisions with every stage
 repeating exactly at its pinned thread count (R15 wrote the same clock-tree databases as R12 and R13 on another
-machine; R23 wrote R22's databases through stage 4_1 and trial E22c's stage 5_1), scan stitching with its shift
-simulation, a designed clock tree, SRAM capture cells at their pins, port buffers, repair on extracted wires in both
-modes, ECO stages for slew and setup (stage 5_6 removes the buffer runs that the repair rounds string, R16 and R17;
-stage 5_7 moves buffers next to their weak drivers, R19 and R21), ceded setup (R19, R21, R23), release 1.1 with both
-revisions at SIGNOFF PASS (R21), release 1.2 from one build of one commit from an empty build folder (R22), the run
-time of `make signoff` within 5 hours (232 min, R23), the report of global-route against extracted slack, the outline
-goals of both revisions, the pin-order tables of both revisions and their check, the hand-off folder of each
-revision with its reading check, the integration notes, the own checks, coverage and mutants in CI, mutant 14 read
-as equivalent at the ports (R11), routing, DRC and LVS of both revisions, the full 862-rule DRC deck on ceded's
-layout of releases 1.1 and 1.2 (0 violations, beside R23), and slew of both revisions.
+machine; R24 wrote the placement and tree of R23 again, DEF equal), scan stitching with its shift simulation, a
+designed clock tree, SRAM capture cells at their pins, port buffers, repair on extracted wires in both modes, ECO
+stages for slew and setup (stage 5_6 removes the buffer runs that the repair rounds string, R16, R17 and R24; stage
+5_7 moves buffers next to their weak drivers, R19, R21 and R24), ceded setup (R19, R21, R23, R24), hold at the fast
+corner at or above R10's +0.035 ns in both modes and revisions (R24), releases 1.1 to 1.4 with both revisions at
+SIGNOFF PASS (R21 to R24), the run time of `make signoff` within 5 hours (240 min, R24; 232 min, R23), the
+correlation of global-route and extracted slack in base (mean 0.002 ns, R24), the report of global-route against
+extracted slack, the outline goals of both revisions, the pin-order tables of both revisions and their check, the
+hand-off folder of each revision with its reading check and a manifest naming a clean commit, the integration
+notes, the own checks, coverage and mutants in CI, mutant 14 read as equivalent at the ports (R11), routing, DRC
+and LVS of both revisions, the full 862-rule DRC deck on R24's layouts (0 violations in both revisions, runs of
+`--only drc`), runs/signoff.csv from the release build, and slew of both revisions.
 
 Open, in order:
-- Hold in `shift` at the fast corner in base: +0.020 ns on `u_reg_if.held_wdata[21]` to `cfg_seed[117]`, a
-  `reg_clk` to `clk` path of the register port's held data, not a synchroniser input (R23; +0.004 ns in R15 to R22),
-  below R10's margin of +0.035 ns. Cause found after R23: `flow/extract.tcl` wrote the fast SPEF of the repair stages
-  (5_3 to 5_7) with 1/1.12 of sign-off's capacitance on every net, so the flow read this path at +0.045 ns and
-  repaired nothing on it. The fix (each corner's factor applied to the extracted values) is committed after R23: its
-  SPEF equals sign-off's on every net at both corners and the path then reads +0.020 ns, as in sign-off. Not yet
-  built (runs/r23_release.rst).
-- Correlation: the global-route estimate stays optimistic by 0.33 ns (base) and 0.50 ns (ceded) on average at the
-  worst 100 endpoints (R23), against about 0.2 ns. Probe P23 finds the estimate's layer capacitance low for the
-  nets of the worst paths: times 1.15 to 1.18 it brings the mean under 0.11 ns in both revisions, and trial E23a
-  (base, factor 1.15, repair margin 0.35 ns) gave 0.002 ns mean and 0.238 ns largest after detailed routing with the
-  routed slack within 0.05 ns of R23's. Not in the flow: it changes every stage from 5_1 of both revisions and needs
-  a build and sign-off of both (runs/r23_release.rst).
+- Ceded setup needs the ECO stages again: the repair rounds of stage 5_3 ended at -0.074 ns (R24), since the hold
+  repair of round 1 on the corrected fast SPEF (50 buffers) was followed by -0.523 ns after its ECO route, and
+  `repair_timing` then stopped with RSZ-0074 on one net in rounds 2 and 3 (its global route no longer reached both
+  pins after the ECO routes), leaving a run of 24 rebuffer cells. Stages 5_6 and 5_7 closed it (+0.120 ns at
+  sign-off). The aim that stage 5_6 trims and does not close is met in base and in R23's ceded, not in R24's ceded.
+- Correlation in ceded: the global-route estimate is optimistic by 0.165 ns on average at the worst 100 endpoints,
+  largest 0.295 ns on `dec_codel_low[29]`, 18 endpoints over 0.2 ns (R24; 0.497 ns mean in R23). Probe P23 reads a
+  factor near 1.18 for ceded, against the 1.15 that serves base (runs/r23_release.rst, runs/r24_release.rst).
 - DRC under the release bars runs 590 rules of the deck (the kit's extra rules are left out of a release run of
-  over 10,000 cells). The full 862 rules ran clean on base's GDS of R15 and on ceded's GDS of R19 and of R21/R22,
-  not on R23's layouts of either revision.
-- The global router wrote the congestion report of two incremental routes in ceded's stage 5_3 to two files with
-  garbage names in the working tree, so the hand-off manifests of R23 give the commit with `-dirty` (the tracked files
-  were those of the commit).
-- runs/signoff.csv is not recorded from R23 (above); its record group passes against R15's and R19's figures.
+  over 10,000 cells); the full 862 rules ran clean on R24's layouts in runs of `--only drc`, outside `make signoff`.
+  Density and fill are not checked (integration notes, section 10).
 - The buffer runs come from the setup repair of the rounds in stage 5_3, and the far buffers of weak drivers from
-  the placement repair; stages 5_6 and 5_7 mend them after the fact when they occur (in R23 they found nothing in
-  either revision), and the repairs themselves are unchanged.
+  the placement repair; stages 5_6 and 5_7 mend them after the fact (ceded, R24: 35 buffers in 5 runs removed, 4
+  buffers moved), and the repairs themselves are unchanged.
 
 ## Releases
 
-Release 1.3 is tag `v1.3` on commit 4dd4799, the commit of run R23.
+Release 1.4 is tag `v1.4` on commit 3c20a19, the commit of run R24.
 
 - Verdicts under the release bars (`make signoff RELEASE=1` from an empty build folder, `signoff run
   signoff/aqm.toml --release` for each revision into build/signoff/aqm-base and build/signoff/aqm-ceded): base
   `SIGNOFF PASS`, ceded `SIGNOFF PASS`.
-- Build: 232 min of wall time for R23, from an empty build folder in a fresh clone; 15 cores, 47 GiB, 7 threads a
-  layout stage; stage times in runs/r23_release.rst.
+- Build: 240 min of wall time for R24, from an empty build folder in a fresh clone; 15 cores, 47 GiB, 7 threads a
+  layout stage; stage times in runs/r24_release.rst.
 - Tools: those of release 1.1, below.
-- Hand-off views, built by `make signoff` into build/handoff/<revision>/ (sizes in bytes, R23, base / ceded):
-  aqm.gds 68,297,330 / 66,949,896; aqm.lef 54,090 / 53,860; aqm.v 5,923,654 / 5,908,336; aqm_physical.v
-  13,548,352 / 12,657,091; SPEF at slow, typical and fast 52,298,364 to 52,331,110 / 52,599,475 to 52,632,483;
-  Liberty at slow, typical and fast 231,840 to 231,844 each; aqm_func.sdc 124,531 / 122,959; aqm_shift.sdc 124,862 /
-  123,274. Their manifests name the commit as `4dd4799...-dirty` (open items).
+- Hand-off views, built by `make signoff` into build/handoff/<revision>/ (sizes in bytes, R24, base / ceded):
+  aqm.gds 68,351,200 / 67,085,984; aqm.lef 54,090 / 53,860; aqm.v 5,927,368 / 5,912,692; aqm_physical.v
+  13,554,397 / 12,662,916; SPEF at slow, typical and fast 52,384,192 to 52,417,332 / 52,793,544 to 52,827,259;
+  Liberty at slow, typical and fast 231,840 to 231,842 each; aqm_func.sdc 124,531 / 122,959; aqm_shift.sdc 124,862 /
+  123,274. Their manifests name commit 3c20a190b3ca52e42047011dc924b9b321bf6a0a with no untracked file.
+
+Release 1.3 is tag `v1.3` on commit 4dd4799, the commit of run R23: base and ceded `SIGNOFF PASS` under the release
+bars from an empty build folder in 232 min; its hand-off manifests name the commit with `-dirty`, since the global
+router wrote two congestion reports into the working tree (runs/r23_release.rst).
 
 Release 1.2 is tag `v1.2` on commit 385fa33, the commit of run R22: base and ceded `SIGNOFF PASS` under the release
 bars from an empty build folder in 301 min, every database equal in checksum to R21's build folder.
@@ -114,10 +110,10 @@ Release 1.0 is tag `v1.0` on commit db8a6e9 (run R17): base `SIGNOFF PASS`, cede
 
 ## Targets and results
 
-Figures come from run R23 (commit 4dd4799, release 1.3, `make signoff RELEASE=1` from an empty build folder) where
-R23 is named, and otherwise from the run named: R15 (commit fc3d5b3, `make signoff` from an empty build folder), whose
-synthesis, floorplan, placement and clock tree R23 wrote again with the same checksums, R17 (db8a6e9), R19 (0a8e117)
-and R11 (17c9d9b). Records in runs/.
+Figures come from run R24 (commit 3c20a19, release 1.4, `make signoff RELEASE=1` from an empty build folder) where
+R24 is named, and otherwise from the run named: R15 (commit fc3d5b3, `make signoff` from an empty build folder), whose
+synthesis, floorplan, placement and clock tree R23 (commit 4dd4799) wrote again with the same checksums and R24 with
+the same DEF, R17 (db8a6e9), R19 (0a8e117) and R11 (17c9d9b). Records in runs/.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -125,28 +121,28 @@ and R11 (17c9d9b). Records in runs/.
 | Enqueue rate | 8 cycles or less a packet | 5.30 | R15 sign-off (`+test=workload`) |
 | Delivery rate, up to 3 head drops a window | 8 cycles or less a packet | 5.10 | R15 sign-off |
 | Delivery latency from `egr_ready` | 8 cycles or less | 6 | R15 sign-off |
-| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R23 sign-off |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | R23 sign-off |
-| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), control 20 of 20; survivor 14 equivalent at the ports | R23 sign-off, R11 |
+| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R24 sign-off |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.0% of branches | R24 sign-off |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), control 20 of 20; survivor 14 equivalent at the ports | R24 sign-off, R11 |
 | Starting utilisation, ceded core | 48% | 48.00% | R15 own check |
 | Base die | 1.5:1, long side east-west, within the locked bounds | 3029.76 x 2022.30 um (1.498), 6.127 mm2 | R15 (goals passed) |
 | Ceded die | base less 6% of the width, within the locked bounds | 2847.84 x 2022.30 um (strip 181.92 um), 5.759 mm2 | R15 |
 | Placed setup, slow corner, 5% OCV, 0.26 ns | within 5% of the period (-0.43 ns) | 0.000 ns base, -0.052 ns ceded | R15 placement |
-| Clock insertion delay, every corner | 3.0 ns | clk 2.172 ns base, 2.114 ns ceded; reg_clk 2.138 and 2.113 ns (slow, extracted) | R23 own check |
-| Clock skew, every corner | 0.6 ns | clk 0.335 ns base, 0.349 ns ceded; reg_clk 0.079 and 0.031 ns (slow) | R23 own check |
-| Setup, `func`, slow corner | no negative slack | base +0.236 ns; ceded +0.133 ns (-0.110 ns in R15, +0.113 ns in R21 and R22) | R23 sign-off |
-| Hold, `func`, slow, typical and fast | no negative slack | base +0.195, +0.119, +0.049 ns; ceded +0.169, +0.101, +0.052 ns | R23 sign-off |
-| Setup, `shift` | no negative slack | base +18.105 ns, ceded +18.359 ns | R23 sign-off |
-| Hold and removal, `shift` | no negative slack | hold base +0.254, +0.122, +0.020 ns; ceded +0.249, +0.125, +0.052 ns; removal base +0.475, +0.290, +0.186 ns; ceded +0.490, +0.280, +0.175 ns (slow, typical, fast) | R23 sign-off |
-| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R23 sign-off |
-| Static IR drop | 3% per rail | base 0.058% on VDD (0.692 mV) and 0.058% on VSS (0.699 mV); ceded 0.049% on VDD (0.591 mV) and 0.052% on VSS (0.622 mV) | R23 sign-off |
-| Power, typical corner, workload run | none set | base 62.73 mW, ceded 61.75 mW | R23 sign-off |
-| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R23 sign-off |
-| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run (R23); 862 rules with 0 violations on base's GDS of R15 and on ceded's GDS of R19 and of R21/R22 (DRC-only runs), not on R23's layouts; SRAMs as the kit's black boxes, density not checked | R23, R22 build, R19 and R15 sign-off |
-| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R23 sign-off |
-| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R23 own check |
-| Run time of `make signoff` | within 5 hours from an empty build folder, 15 cores, 48 GiB | 232 min (301 min in R22, 354 min in R15) | R23 |
-| Correlation at the worst 100 endpoints | about 0.2 ns | mean 0.329 ns base, 0.497 ns ceded (open; 0.002 ns in trial E23a, base) | R23 stage 5_2c |
+| Clock insertion delay, every corner | 3.0 ns | clk 2.107 ns base, 2.170 ns ceded; reg_clk 2.145 and 2.107 ns (slow, extracted) | R24 own check |
+| Clock skew, every corner | 0.6 ns | clk 0.295 ns base, 0.403 ns ceded; reg_clk 0.084 and 0.030 ns (slow) | R24 own check |
+| Setup, `func`, slow corner | no negative slack | base +0.253 ns; ceded +0.120 ns (-0.110 ns in R15, +0.113 ns in R21 and R22, +0.133 ns in R23) | R24 sign-off |
+| Hold, `func`, slow, typical and fast | no negative slack | base +0.201, +0.120, +0.051 ns; ceded +0.164, +0.094, +0.052 ns | R24 sign-off |
+| Setup, `shift` | no negative slack | base +18.339 ns, ceded +18.400 ns | R24 sign-off |
+| Hold and removal, `shift` | no negative slack | hold base +0.269, +0.149, +0.054 ns; ceded +0.242, +0.122, +0.047 ns; removal base +0.408, +0.244, +0.154 ns; ceded +0.460, +0.259, +0.161 ns (slow, typical, fast) | R24 sign-off |
+| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R24 sign-off |
+| Static IR drop | 3% per rail | base 0.063% on VDD (0.759 mV) and 0.058% on VSS (0.699 mV); ceded 0.050% on VDD (0.596 mV) and 0.052% on VSS (0.621 mV) | R24 sign-off |
+| Power, typical corner, workload run | none set | base 62.70 mW, ceded 61.80 mW | R24 sign-off |
+| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R24 sign-off |
+| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run (R24); 862 rules with 0 violations on both revisions' GDS of R24 (DRC-only runs, 5,053 s base, 4,223 s ceded); SRAMs as the kit's black boxes, density not checked | R24 sign-off and DRC-only runs on R24's build |
+| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R24 sign-off |
+| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R24 own check |
+| Run time of `make signoff` | within 5 hours from an empty build folder, 15 cores, 48 GiB | 240 min (232 min in R23, 301 min in R22, 354 min in R15) | R24 |
+| Correlation at the worst 100 endpoints | about 0.2 ns | base mean 0.002 ns, largest 0.238 ns, 1 of 100 over 0.2 ns; ceded mean 0.165 ns, largest 0.295 ns, 18 over 0.2 ns (open in ceded; R23 0.329 and 0.497 ns mean) | R24 stage 5_2c |
 
 ## Own checks
 
@@ -154,13 +150,13 @@ These scripts cover what the `signoff` command does not measure. Each has been s
 
 | Check | Command | Result | Damaged input that failed it |
 |---|---|---|---|
-| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R23) | `make xcheck-bad` (`buf_valid` without reset) |
-| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R23) | `make scan-sim-bad` (two flops of a chain swapped) |
-| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R23) | `make check-clock-bad` (six delay cells ahead of one flop) |
-| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R23) | an `enq_valid` pin moved into the strip (R03) |
-| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R23); 16 macros, 316 pins, 85 east pins moved in by the strip (R15) | `make check-revision-bad` (one east pin moved 0.42 um) |
-| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each (R23) | `make check-pins-bad` (two east pins swapped) |
-| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R23); model against routed within 0.032 ns at every corner without derates (R23) | `make check-handoff-bad` (a Liberty model cut in half) |
+| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R24) | `make xcheck-bad` (`buf_valid` without reset) |
+| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R24) | `make scan-sim-bad` (two flops of a chain swapped) |
+| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R24) | `make check-clock-bad` (six delay cells ahead of one flop) |
+| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R24) | an `enq_valid` pin moved into the strip (R03) |
+| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R24); 16 macros, 316 pins, 85 east pins moved in by the strip (R15) | `make check-revision-bad` (one east pin moved 0.42 um) |
+| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each (R24) | `make check-pins-bad` (two east pins swapped) |
+| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R24); model against routed within 0.032 ns at every corner without derates (R24) | `make check-handoff-bad` (a Liberty model cut in half) |
 
 ## Layout of the repository
 
@@ -189,7 +185,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make VARIANT=base handoff` | the hand-off folder build/handoff/base/ with its manifest (`check-handoff` reads it back) |
 | `signoff run signoff/aqm.toml` | the whole sign-off of `base` (`-D variant=ceded` for the other outline) |
 | `flow/release_record.py BUILD RUN COMMIT LOG [START]` | writes the figures of a `make signoff` run from its build folder and output (runs/r17_excerpts.txt) |
-| `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 to R23 |
+| `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 to R24 |
 | `openroad -python -exit flow/probe_pin_wires.py DB` | a probe, not a sign-off check: lists signal pins of a routed database without a wire of their own net |
 | `openroad -no_init -exit flow/probe_estimate_scale.tcl` | a probe, not a sign-off check: global-route estimate against extraction at the worst 100 endpoints of a routed database, with the estimate's R and C scaled (probe P23; usage in its header) |
 | `flow/probe_spef_ratio.py EXTRACTED.spef ESTIMATED.spef` | a probe: extracted over estimated capacitance and resistance, net by net, by net size (probe P23); any two SPEF files of one database, first over second |
