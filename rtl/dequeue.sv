@@ -112,11 +112,13 @@ module dequeue (
     return less < 23'sd0;
   endfunction
 
-  // time at or after a mark, modulo 2^21
+  // time at or after a mark, modulo 2^21: a first-above or drop-next mark
+  // lies at most INTERVAL or one LAW entry ahead of the time, both below
+  // 2^19 units, so an age of 2^21 - 2^19 or more is a mark ahead
   function automatic logic reached(input logic [20:0] time_now, input logic [20:0] mark);
-    logic signed [20:0] age;
+    logic [20:0] age;
     age = time_now - mark;
-    return age >= 21'sd0;
+    return ~(age[20] & age[19]);
   endfunction
 
   // ==========================================================================
@@ -260,13 +262,13 @@ module dequeue (
   // The count at which a waiting flow would re-enter dropping follows the
   // time while it waits, one cycle behind.
   logic [9:0]         wait_delta;
-  logic signed [20:0] wait_age;
+  logic [20:0]        wait_age;
   logic               wait_recent;
   logic [9:0]         wait_enter_count;
 
   assign wait_delta       = sg_codel_low[30:21] - sg_codel_high[30:21];
   assign wait_age         = now - sg_codel_high[20:0];
-  assign wait_recent      = (wait_age < 21'sd0) | ({4'd0, wait_age} < {cfg_interval, 4'd0});
+  assign wait_recent      = (wait_age[20] & wait_age[19]) | ({4'd0, wait_age} < {cfg_interval, 4'd0});
   assign wait_enter_count = ((wait_delta > 10'd1) && !sg_codel_high[31] && wait_recent) ? wait_delta : 10'd1;
 
   logic [20:0] cur_first_above;
@@ -317,7 +319,7 @@ module dequeue (
   // control law, for the active flow only
   logic [20:0]        spacing;
   logic [20:0]        next_sum;
-  logic signed [20:0] loop_age;
+  logic [20:0]        loop_age;
   logic [9:0]         count_up;
 
   always_comb begin
@@ -387,7 +389,7 @@ module dequeue (
         act_deliver  = 1'b1;
       end else begin
         new_drop_next = next_sum;
-        if (loop_age >= 21'sd0 && cur_drops != 2'd3) begin
+        if (~(loop_age[20] & loop_age[19]) && cur_drops != 2'd3) begin
           act_drop  = 1'b1;
           new_count = count_up;
         end else begin

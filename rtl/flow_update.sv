@@ -756,6 +756,7 @@ module flow_update #(
 
   // background scan
   logic [20:0] drop_age;
+  logic        drop_ahead;
   logic        age_out;
   logic        expire;
   logic        go_stale;
@@ -796,8 +797,14 @@ module flow_update #(
   assign round_after     = round[served_if] + {21'd0, advances};
   assign served_tail     = served_old ? old_tail[served_if] : new_tail[served_if];
 
-  assign drop_age = now - mg_drop_next;
-  assign age_out  = ~drop_age[20] & ({4'd0, drop_age} >= {cfg_interval, 4'd0});
+  // A drop-next time lies at most one LAW entry (below 2^19 units) ahead of
+  // the time, so an age of 2^21 - 2^19 or more (modulo 2^21) is a time ahead
+  // and every smaller age a time past. With 16 intervals below 2^20 units
+  // the stale window, 16 intervals up to 2^21 - 2^19 units, is over 2^19
+  // units wide, and the background pass visits every flow within it.
+  assign drop_age   = now - mg_drop_next;
+  assign drop_ahead = drop_age[20] & drop_age[19];
+  assign age_out    = ~drop_ahead & ({4'd0, drop_age} >= {cfg_interval, 4'd0});
   assign expire   = (mg_state == ST_OLD_EMPTY) & (mg_tag != round[mg_if]);
   assign go_stale = ~mg_dropping & ~mg_stale & age_out;
 
@@ -935,7 +942,7 @@ module flow_update #(
   logic       recent_run;
 
   assign run_delta  = mg_codel_count - mg_last_count;
-  assign recent_run = drop_age[20] | ({4'd0, drop_age} < {cfg_interval, 4'd0});
+  assign recent_run = drop_ahead | ({4'd0, drop_age} < {cfg_interval, 4'd0});
 
   always_ff @(posedge clk) begin
     if ((run_delta > 10'd1) && !mg_stale && recent_run)

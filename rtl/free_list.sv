@@ -141,7 +141,12 @@ module free_list (
   assign fresh_left = ~fresh[11];
   assign fetch_room = ~fetch_filled[FETCH_DEPTH - 1];
 
-  assign push_now = (state == FSM_IDLE) & push_filled[0];
+  // A push links its buffer behind the tail in any state, also while a
+  // hand-out read is under way: that read is of the head's link word, which
+  // is not the tail's while two or more buffers are listed, and its data are
+  // held in the bank's read register, which a write does not load. A
+  // hand-out starts only with the push queue empty.
+  assign push_now = push_filled[0];
   assign pop_now  = (state == FSM_IDLE) & ~push_filled[0] & ~fresh_left & fetch_room & (count != 12'd0);
 
   // port B request: the write links the pushed buffer behind the tail, the
@@ -176,28 +181,27 @@ module free_list (
       if (fresh_left && fetch_room)
         fresh <= fresh + 12'd1;
 
+      // A hand-out read runs only with two or more buffers listed, so a
+      // push into an empty list happens only in FSM_IDLE.
+      if (push_now && count == 12'd0) begin
+        head <= push_entry[0];
+        tail <= push_entry[0];
+      end else if (push_now && link_grant) begin
+        tail <= push_entry[0];
+      end
+
+      if (state == FSM_FETCH)
+        head <= head_next;
+
+      count <= count + {11'd0, push_pop} - {11'd0, (pop_now && count == 12'd1) || state == FSM_FETCH};
+
       case (state)
         FSM_IDLE: begin
-          if (push_now && count == 12'd0) begin
-            head  <= push_entry[0];
-            tail  <= push_entry[0];
-            count <= 12'd1;
-          end else if (push_now && link_grant) begin
-            tail  <= push_entry[0];
-            count <= count + 12'd1;
-          end else if (pop_now && count == 12'd1) begin
-            count <= 12'd0;
-          end else if (pop_now && link_grant) begin
+          if (pop_now && count > 12'd1 && link_grant)
             state <= FSM_READ;
-          end
         end
         FSM_READ: begin
           state <= FSM_FETCH;
-        end
-        FSM_FETCH: begin
-          head  <= head_next;
-          count <= count - 12'd1;
-          state <= FSM_IDLE;
         end
         default: begin
           state <= FSM_IDLE;

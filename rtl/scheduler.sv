@@ -56,7 +56,9 @@ module scheduler (
   // ==========================================================================
 
   // An interface with a delivery between pick and commit is not picked
-  // again, so a list head is never delivered twice before its commit.
+  // again, so a list head is never delivered twice before its commit. It
+  // keeps its turn meanwhile: the choice runs over every eligible interface,
+  // and the pick waits while the chosen one is busy.
   logic [3:0] busy;
   logic [1:0] next_turn;
   logic [3:0] eligible;
@@ -65,7 +67,7 @@ module scheduler (
   logic [9:0] new_head [4];
   logic [9:0] old_head [4];
 
-  assign eligible = egress & (new_valid | old_valid) & ~busy;
+  assign eligible = egress & (new_valid | old_valid);
 
   // round robin from next_turn
   always_comb begin
@@ -79,7 +81,7 @@ module scheduler (
     end
   end
 
-  assign pick_fire = init_done & any_eligible & pick_allowed & staged_free;
+  assign pick_fire = init_done & any_eligible & ~busy[chosen] & pick_allowed & staged_free;
   assign pick_flow = new_valid[chosen] ? new_head[chosen] : old_head[chosen];
   assign pick_if   = chosen;
 
