@@ -113,12 +113,18 @@ In functional operation ``scan_en`` and ``test_mode`` are held at 0.
 The block owns 2,048 buffers, indexed 0 to 2,047. After a core reset every
 buffer is free. Free buffers are offered on ``buf_*``, first in the order 0,
 1, 2 and so on up to 2,047, then in the order in which they were freed. A
+dropped buffer is freed at its report, and a returned one at its transfer. The
+order of buffers freed within one cycle of each other is free. A
 buffer leaves the free list when it is handed out, and comes back when it is
 returned on ``ret_*`` after delivery, or at once when its packet is dropped at
 the head or the tail. The receive DMA enqueues only buffers that it was handed,
 and the egress DMA returns only buffers that were delivered, each once. The
 block does not check either rule, and a buffer used twice corrupts the free
 list.
+
+``ret_ready`` is low during a core reset and the sweep after it (section 6.1),
+and otherwise for at most 10 cycles at a time, while freed buffers wait to be
+linked into the free list.
 
 3.2 Enqueue and flow hash
 -------------------------
@@ -134,6 +140,10 @@ The packet is tail-dropped, and reported with ``drop_head`` = 0, if its flow
 already holds ``FLOW_LIMIT`` packets, or if the interface that the packet is
 charged to (section 3.4) already holds ``BUF_CAP`` buffers. A tail-dropped
 buffer returns to the free list. Otherwise the packet is appended to its flow.
+While no delivery window is under way and ``ret_ready`` is high, a tail drop is
+reported 9 to 25 cycles after the edge of its enqueue transfer. Delivery
+windows go ahead of arrivals, and arrivals wait while ``ret_ready`` is low, so
+under load the report can come later, with no fixed bound.
 
 The block sustains one enqueue every 8 cycles. Short bursts are absorbed by an
 input queue of at least four packets, and ``enq_ready`` is low while it is
@@ -160,7 +170,12 @@ in the flow table.
 
 An interface is eligible while its sampled ``egr_ready`` is high and one of
 its lists is not empty. The eligible interfaces are served in round-robin
-order. An interface is served from the head of its new list, or of its old
+order. The choice runs over every eligible interface, and when the interface
+whose turn it is still has a window under way, the next window waits for that
+window's update, so that the interface keeps its turn. Otherwise the next
+window is chosen as the present one starts, so the choice does not see the
+present window's update and may miss enqueues that land during that window.
+An interface is served from the head of its new list, or of its old
 list when the new list is empty. The head flow of every list holds packets and
 a positive deficit, so it can always be delivered.
 
@@ -180,7 +195,8 @@ same update:
 4. Otherwise the flow stays at the head of its list.
 
 A delivery window that ends in head drops alone makes the same update with L
-equal to 0.
+equal to 0. A head drop that exposes a packet of another interface ends the
+window, and that packet is not judged.
 
 In case 3 a deficit that is still zero or negative after the single refill
 is set to 1. The quantum of each interface must be at least the longest
@@ -188,9 +204,13 @@ packet sent on it. With a smaller quantum the flow stays deliverable, but byte
 fairness between flows is not kept.
 
 The old-list round of an interface counts passes through its old list. It
-advances when the flow that was at the tail of the old list when the round
-began is served at the head, and at each delivery of the interface while its
-old list is empty. Rounds are counted in 22 bits, and a background pass visits
+advances at the update of a delivery window of the interface that serves the
+round's marked flow at the head of the old list, or that finds the old list
+empty, windows of head drops alone included. The marked flow is the old-list
+tail after the update that began the round, or, when the old list was empty
+then, the first flow linked to it. A flow that empties in the update that
+advances the round is tagged with the new round. Rounds are counted in 22
+bits, and a background pass visits
 every flow at least once every 32,768 cycles and sets old-empty flows of past
 rounds idle, so an old tag is never mistaken for the current round.
 
@@ -209,8 +229,9 @@ cap, and the other interfaces keep their full rate.
 -----------------------------
 
 ``egr_ready[i]`` is a level. While it is sampled high, the block may start
-deliveries for interface i back to back. After ``egr_ready[i]`` is sampled
-low, at most three more packets for interface i appear on ``deq_*``. The far
+deliveries for interface i back to back. At most three more packets for
+interface i are transferred on ``deq_*`` after the edge at which
+``egr_ready[i]`` is first sampled low. The far
 scheduler must therefore lower ``egr_ready[i]`` while it still has room for
 three packets.
 
@@ -218,7 +239,9 @@ With the engine idle, no drops and no other interface eligible, the first
 packet for interface i is presented on ``deq_*`` at most 8 cycles after the
 edge at which a rising ``egr_ready[i]`` is first sampled high. With every
 interface eligible and ``deq_ready`` high, one packet is delivered every 8
-cycles or faster, including up to three head drops in each delivery.
+cycles or faster, including up to three head drops in each delivery. With
+fewer interfaces eligible, a flow served in consecutive delivery windows with
+head drops takes up to 14 cycles a window.
 
 The egress DMA may hold ``deq_ready`` low. Deliveries then wait, for every
 interface.
@@ -228,8 +251,12 @@ interface.
 
 The time counter is 21 bits wide and advances by one every ``PRESCALE`` + 1
 cycles. With the reset value of 1,023 the unit is 1,024 cycles (8.78 us) and
-the counter wraps every 18.4 s. Times are compared modulo 2^21. The host must
-keep 16 times ``INTERVAL`` below 2^20 units.
+the counter wraps every 18.4 s. Times are compared modulo 2^21. The age of a
+first-above or drop-next time is the time now less that time, modulo 2^21. An
+age of 2^21 - 2^19 or more counts as a time ahead, which is not yet reached,
+and any smaller age as a time past, which is reached. The host must keep 16
+times ``INTERVAL`` below 2^20 units and every ``LAW`` entry below 2^19 units,
+so that neither time lies 2^19 units or more ahead.
 
 Each flow holds a CoDel state: first-above time, drop-next time, drop count,
 last drop count, a dropping flag and a stale flag. The head packet of a flow is
@@ -237,20 +264,20 @@ judged when the flow is served, as in the CoDel algorithm of RFC 8289, section
 5, with these choices:
 
 - The sojourn time is the time now less the packet's time stamp, modulo 2^21.
-  A packet that waits longer than half the range is judged by the shorter
-  aliased time.
+  A packet that waits longer than 2^21 units is judged by the remainder.
 - The sojourn counts as good when it is below ``TARGET`` or when the packet is
   the last in its flow.
 - A first-above time of 0 means unset, so a computed value of 0 is stored as 1.
 - The spacing for drop count n is entry n - 1 of the control-law table
   (``LAW``). For a count of 64 or more the count is shifted right by two bits
-  until it is below 64, and the entry is halved once for each shift. Counts
-  saturate at 1,023.
+  until it is below 64, and the entry is halved, rounding down, once for each
+  shift. Counts saturate at 1,023.
 - On entering the dropping state the count restarts from the previous run
   (count less last count) only if that difference is above 1, the stale flag
-  is clear and the drop-next time is less than 16 intervals old.
+  is clear and the drop-next time is ahead or less than 16 intervals old.
 - The background pass sets the stale flag of every flow that is not dropping
-  and whose drop-next time is 16 intervals or more in the past.
+  and whose drop-next time lies from 16 intervals up to 2^21 - 2^19 units in
+  the past.
 - At most three head drops are made in one delivery. A packet that would be a
   fourth drop is delivered. The last packet of a flow is never head-dropped,
   because its sojourn counts as good.
@@ -270,7 +297,10 @@ performs the access in the core and raises ``reg_ack``, with ``reg_rdata``
 valid for a read. The host then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The host keeps every request input stable from the rise of
 ``reg_req`` to the rise of ``reg_ack``, and raises ``reg_req`` again only after
-``reg_ack`` is low. ``reg_rdata`` is 0 when ``reg_ack`` is low.
+``reg_ack`` is low. ``reg_rdata`` is 0 when ``reg_ack`` is low. With the
+clocks of section 1.1, and outside the resets of section 6, ``reg_ack`` rises
+at most 6 ``reg_clk`` cycles after the edge at which ``reg_req`` is first
+sampled high.
 
 4.2 Register map
 ----------------
@@ -312,7 +342,9 @@ and ``BUF_USED`` are cleared by the core reset only.
 A register may be written while traffic runs. Each decision uses one value of
 each register, the old or the new. A changed ``SEED`` can move later packets
 of a tuple to another flow, so their order relative to packets enqueued before
-the change is free. A changed ``QUANTUM`` is used at the next refill. A
+the change is free. A new ``PRESCALE`` acts from the next cycle. The unit
+under way then ends once it has lasted the new ``PRESCALE`` + 1 cycles, or at
+once if it already has. A changed ``QUANTUM`` is used at the next refill. A
 ``BUF_CAP`` or ``FLOW_LIMIT`` below the present use tail-drops arrivals until
 the use falls below it. A ``LAW`` entry written while it is read gives the old
 or the new spacing.
@@ -326,7 +358,9 @@ below with their outcome.
 1. An enqueue and a delivery on one flow. The order of the two is free, and
    either way the flow's packets are delivered in enqueue order. A delivery of
    the last packet of a flow while an append to it is in flight leaves the
-   appended packet at the head. A head drop that reads the next pointer of the
+   appended packet at the head. The delivered packet is judged as the last of
+   its flow, and the flow is updated as one that still holds packets
+   (section 3.3, cases 2 to 4). A head drop that reads the next pointer of the
    flow's tail follows an append that lands after the read.
 2. A buffer freed by a head or tail drop while an append's link write to it is
    in flight. The buffer returns to the free list only after the write, and is
@@ -345,9 +379,10 @@ below with their outcome.
    in arrival order, and moves between the interfaces' lists as its head
    changes (section 3.3). At an old-empty flow, a packet of another interface
    finds the flow idle.
-6. Time-stamp wrap and long waits, as in section 3.6. A flow idle for more
-   than 16 intervals has its stale flag set and re-enters dropping with a
-   count of 1.
+6. Time-stamp wrap and long waits, as in section 3.6. A flow that is not
+   dropping and whose drop-next time lies 16 intervals or more in the past
+   re-enters dropping with a count of 1, however long it waits, because the
+   background pass sets its stale flag before that time can count as ahead.
 7. One interface stalled while the others run. Its cap limits its share of
    buffers (section 3.4), and the other interfaces keep one delivery every 8
    cycles.
@@ -369,7 +404,8 @@ and all registers hold their reset values. ``STATUS`` bit 0 is 1 from then on.
 The core reset takes back every buffer, including those held by the receive
 and the egress DMA, so it must be asserted together with the resets of both
 DMA neighbours. A register access that is pending during a core reset is
-acknowledged after the sweep.
+made after the sweep and then acknowledged, so a write lands on the reset
+values.
 
 6.2 Register-port reset
 -----------------------

@@ -20,10 +20,10 @@ not repeated here.
 
 The core runs on ``clk`` at 8.571 ns (116.6 MHz, one eighth of the 933.33 MHz
 DDR3L-1866 clock), which the block shares with the receive and egress DMAs.
-The register port runs on ``reg_clk`` at 20 ns, asynchronous to ``clk``. The
-block sustains one enqueue and one delivery every 8 cycles, with up to three
-head drops in each delivery. At minimum frame size this is 9.8 Gb/s, enough for
-two 2.5 GbE ports and a 4.8 Gb/s radio.
+The register port runs on ``reg_clk`` at 20 ns, asynchronous to ``clk``. With
+every interface eligible, the block sustains one enqueue and one delivery
+every 8 cycles, with up to three head drops in each delivery. At minimum frame
+size this is 9.8 Gb/s, enough for two 2.5 GbE ports and a 4.8 Gb/s radio.
 
 One netlist is laid out in two outline revisions. The base revision has a
 1.5:1 outline, and the ceded revision gives up a strip of 6% of the base width
@@ -90,8 +90,8 @@ in (section 6.2) are listed in the following table.
      - South, capture flops at each bank
    * - ``free_list``
      - The free list through the descriptor links, the counter that hands out
-       buffers 0 to 2,047 after reset, a small prefetch queue, buffer hand-out
-       and buffer return.
+       buffers 0 to 2,047 after reset, the push queue of freed buffers, a small
+       prefetch queue, buffer hand-out and buffer return.
      - South, at the corridor, with its output registers at the north pins
    * - ``reg_if``
      - The ``reg_clk`` front end, the request and acknowledge crossing, a
@@ -295,8 +295,10 @@ link written after a delivery read is seen (for example a flow appended
 behind the list head while the head is being delivered). Two further rules
 keep deliveries and arrivals in order:
 
-- The scheduler never starts a delivery of a flow whose previous commit has
-  not reached the compute stage.
+- The scheduler picks no window for an interface whose previous window has
+  not reached its commit at the compute stage. The round robin still runs
+  over every eligible interface, and the pick waits for such an interface
+  when its turn comes, so that it keeps its turn.
 - Each append is passed, with its flow, old tail and new buffer, to the
   dequeue engine and to the merge of a pending commit. A commit then leaves a
   packet appended after its delivery read at the head of the flow (the
@@ -305,8 +307,10 @@ keep deliveries and arrivals in order:
 After reset the sweep clears both banks in parallel, all 1,024 entries in 512
 cycles. The background pass uses free pipeline slots and visits each flow at
 least once in 32,768 cycles. It sets old-empty flows of past rounds idle and
-sets the stale flag of CoDel states whose drop-next time is 16 intervals or
-more in the past.
+sets the stale flag of CoDel states that are not dropping and whose drop-next
+time lies from 16 intervals up to 2^21 - 2^19 units in the past (the
+interface specification, section 3.6). With 16 intervals below 2^20 units
+that window is over 2^19 units wide, and the pass never misses it.
 
 4.2 Delivery pipeline
 ---------------------
@@ -329,18 +333,18 @@ E2     Flow state captured beside the macros
 E3     Window merged, and the head pointer addresses the link and length
        read made at this edge
 E4     Next pointer, arrival time, length and interface captured
-E5     CoDel decision registered
-E6     ``deq_*`` output registers loaded, ``deq_valid`` high
+E5     CoDel decision registered, and ``deq_*`` output registers loaded
+E6     ``deq_valid`` seen high at the port
 =====  =====================================================================
 
 This chain takes 6 of the 8 cycles allowed, which leaves two cycles for a
 register stage in the merge or the decision if placed timing needs one. In
 sustained delivery the next flow's state and head descriptor are fetched while
-the decisions of the present flow run. One delivery then completes every 8
-cycles or faster. When ``egr_ready[i]`` is sampled low, up to three deliveries
-for interface i can already be under way (one waiting in the output
-registers, one decided and one being fetched). They complete, which gives the
-bound of three packets in the interface specification, section 3.5.
+the decisions of the present flow run, which gives the rate of section 1.
+When ``egr_ready[i]`` is sampled low, up to two deliveries for interface i can
+already be under way (one in the output registers or in its drop loop, and
+one picked and being fetched). They complete, within the bound of three
+packets in the interface specification, section 3.5.
 
 4.3 Drop loop
 -------------
@@ -369,9 +373,10 @@ flop (section 3.4). The multiplexer and the address wires that follow it have
 time to spare, because address setup is negative.
 
 Head drops from ``dequeue`` and tail drops from ``flow_update`` reach the
-``drop_*`` output registers through a small queue, one report a cycle. A
-delivery window produces at most four reports (three head drops and one tail
-drop) against eight output cycles, and the queue drains faster than it fills.
+``drop_*`` output registers through a small queue, one report a cycle. At the
+sustained rate a delivery window produces at most four reports (three head
+drops and one tail drop) against eight output cycles, and five when a burst
+brings arrivals four cycles apart, so the queue drains faster than it fills.
 
 4.4 Link-bank port load
 -----------------------
@@ -394,9 +399,21 @@ B        Free-list writes for head drops                         up to 3
 
 Port A carries at most 5 of 8 slots and port B at most 7 of 8. A tail-dropped
 arrival frees its buffer with one write in place of the two writes of an
-append. Port B requests that meet in one cycle wait in small queues in
-``desc_store``, and a freed buffer is not handed out again before all link
-writes to it have landed (the interface specification, section 5, item 2).
+append. Port B serves next pointers first, time stamps second and the free
+list last, and a time stamp that waits is held in a register in
+``desc_store``. A freed buffer is not handed out again before all link writes
+to it have landed (the interface specification, section 5, item 2).
+
+Freed buffers wait in the push queue of ``free_list``, and one is linked
+behind the tail in each cycle in which port B of the tail's bank is granted,
+also while a hand-out read is under way. A hand-out read of the head's link
+word starts only with the push queue empty. New delivery windows and arrivals
+wait while the queue holds more than two buffers (``drop_room``), and
+``ret_ready`` is then low too. The queue holds at most four buffers when it
+first passes two, and at most seven more can enter after that (two returns
+accepted before ``ret_ready`` falls, three head drops of the window under way
+and two tail drops in flight). Its 12 entries therefore never overflow, even
+with no buffer linked.
 
 5. Clocking and reset
 =====================
@@ -491,7 +508,8 @@ clock gates are balanced with the others.
 
 The built trees of run R24 (release 1.4), measured on the final databases with extracted
 wires, are listed in the following table (slow corner; every corner is in the
-integration notes, section 3). Both stay under the planned 2.6 ns and 0.4 ns.
+integration notes, section 3). In both revisions the trees meet the limits of
+3.0 ns and 0.6 ns, and the ceded ``clk`` skew is just over the planned 0.4 ns.
 
 =========  =========  ==================  ========
 Revision   Clock      Insertion ns        Skew ns
@@ -789,11 +807,13 @@ in less than 40 s of wall time. The runs are listed in the following table.
 =============  ==============================================================
 Run            Content
 =============  ==============================================================
-workload       Sustained workload and the three throughput figures
+workload       Sustained workload, delivery rate with three head drops in
+               every window, and the three throughput figures
 regs           Register map, reset values, read-back, unused addresses,
                register writes during traffic
 order          Order within a flow, exact deficit round robin order and byte
-               shares, quantum below the packet length
+               shares, quantum below the packet length, round robin between
+               interfaces while a window is under way
 codel          CoDel drops, the control law past a count of 64, drop reports
 sparse         Sparse flows among a bulk flow, back-to-back arrivals on one
                flow
@@ -803,8 +823,10 @@ stall          One interface stalled: the caps, the rate of the others, the
                charge moving with a flow
 egress         ``egr_ready`` as a level, at most three packets after it
                falls, delivery latency
-wrap           Time-stamp wrap, long waits, an idle flow past 16 intervals,
-               the time unit against the cycle count
+wrap           Time-stamp wrap, long waits, an idle flow past 16 intervals
+               (also with 16 intervals just below 2^20 units), a dropping
+               flow served 2^20 units or more after its drop-next time, the
+               time unit against the cycle count
 reset_core     Core reset alone in mid-traffic with the DMA models reset
                with it, an access in the first cycle after it
 reset_reg      Register-port reset alone in mid-access, an access in the
@@ -816,13 +838,23 @@ handshake      ``deq_ready`` and ``buf_ready`` held low and toggled,
 9.3 Throughput figures
 ----------------------
 
-The ``workload`` run keeps all four ``egr_ready`` and ``deq_ready`` high, holds
-backlogged flows on all interfaces, and sets ``PRESCALE``, ``TARGET`` and
-``INTERVAL`` small through the register port so that head drops occur, up to
-three in a delivery window. It exercises all units, with enqueues,
-deliveries, drops, buffer returns and register reads, and its activity is the
-one used for power. It prints the three figures listed in the following
-table, each of which must be 8 or less.
+The ``workload`` run has three phases. The sustained phase keeps all four
+``egr_ready`` and ``deq_ready`` high, holds eight backlogged flows on each
+interface with the source always valid, and sets ``PRESCALE`` 15, ``TARGET``
+2, ``INTERVAL`` 64 and ``LAW`` entries 5 to 7 to 0 (the others 48), so that
+each flow passes one window with three head drops. It exercises all units,
+with enqueues, deliveries, drops, buffer returns and register reads. The
+three-drop phase sets ``PRESCALE`` 0, ``TARGET`` 20, ``INTERVAL`` 100, every
+``LAW`` entry 1 and every ``BUF_CAP`` 2,047, queues 440 packets of 60 to 259
+bytes on one flow of each interface with egress stalled, and then raises all
+four ``egr_ready`` with ``deq_ready`` high. The receive DMA takes every buffer
+offered, and the egress DMA returns each buffer 1 to 20 cycles after its
+delivery. Every window of this phase ends in three head drops and one
+delivery. The latency trials follow at ``PRESCALE`` 0. The activity of the
+whole run, fill phases included, is the one used for power.
+
+The run prints the three figures listed in the following table, each of which
+must be 8 or less.
 
 .. list-table::
    :header-rows: 1
@@ -831,12 +863,13 @@ table, each of which must be 8 or less.
    * - Figure
      - Measurement
    * - ``enqueue_cycles_per_packet``
-     - Cycles per accepted ``enq_*`` transfer in the steady state, with the
-       source always valid and buffers available. Tail-dropped arrivals count
-       as accepted.
+     - Sustained phase: cycles per accepted ``enq_*`` transfer over 10,000
+       cycles, with the source always valid and buffers available.
+       Tail-dropped arrivals count as accepted.
    * - ``delivery_cycles_per_packet``
-     - Cycles per ``deq_*`` transfer in the steady state, with all
-       interfaces ready.
+     - Three-drop phase: cycles per ``deq_*`` transfer over deliveries 20 to
+       420, with all interfaces ready. The run prints the head drops a
+       delivery beside it and fails below 2.5 of them or above 8.0 cycles.
    * - ``delivery_latency_cycles``
      - With the engine idle and one flow backlogged for one interface whose
        ``egr_ready`` is low, ``egr_ready`` is raised. The figure is the number
@@ -914,7 +947,7 @@ value (section 4.1) and would be cells without a function, so the depth is 4.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit 496c66d, the last commit that changed ``rtl/``.
-Both revisions are built from the netlist of that RTL. From the freeze on, an
-RTL change needs a reason from a report, a review finding or a failing test,
-and its commit names that reason.
+The RTL is frozen at commit 496c66d. From the freeze on, an RTL change needs
+a reason from a report, a review finding or a failing test, and its commit
+names that reason. The last such change is commit 0f36122. Both revisions are
+built from one netlist of the RTL as it stands.

@@ -13,7 +13,8 @@ package aqm_model_pkg;
   localparam int     NUM_IFS     = 4;
   localparam int     NUM_READS   = 4;
   localparam longint TIME_RANGE  = 64'd1 << 21;
-  localparam longint TIME_HALF   = 64'd1 << 20;
+  localparam longint TIME_LEAD   = 64'd1 << 19;
+  localparam longint TIME_AHEAD  = TIME_RANGE - TIME_LEAD;
   localparam int     COUNT_MAX   = 1023;
 
   // Observation windows in cycles.  A decision is made at most DECIDE_LAG
@@ -128,11 +129,13 @@ package aqm_model_pkg;
     return r;
   endfunction
 
-  // a - b as a signed 21-bit distance in [-2^20, 2^20)
+  // Age of mark b at time a, in [-2^19, 2^21 - 2^19). A first-above or
+  // drop-next mark lies less than TIME_LEAD units ahead of the time, so an
+  // age of TIME_AHEAD or more, modulo 2^21, is a mark ahead.
   function automatic longint tdiff(longint a, longint b);
     longint d;
     d = tmod(a - b);
-    if (d >= TIME_HALF)
+    if (d >= TIME_AHEAD)
       d -= TIME_RANGE;
     return d;
   endfunction
@@ -259,6 +262,12 @@ package aqm_model_pkg;
     longint      tail_count  [NUM_IFS];
     longint      head_count  [NUM_IFS];
 
+    // INTERVAL values, oldest first: each may apply from the start of its
+    // write and surely applies from its end
+    int          interval_value [$];
+    longint      interval_from [$];
+    longint      interval_sure [$];
+
     // Time base
     longint      unit;
     longint      phase_lo;
@@ -347,6 +356,12 @@ package aqm_model_pkg;
           reg_wend[a]   = -1;
         end
       end
+      interval_value.delete();
+      interval_from.delete();
+      interval_sure.delete();
+      interval_value.push_back(int'(rw_reset(A_INTERVAL)));
+      interval_from.push_back(c);
+      interval_sure.push_back(c);
       for (int i = 0; i < NUM_IFS; i++) begin
         enq_count[i] = 0;
         deliver_count[i] = 0;
@@ -486,6 +501,16 @@ package aqm_model_pkg;
       reg_cur[a] = d & rw_mask(a);
       reg_wstart[a] = cyc;
       reg_wend[a] = -1;
+      if (a == A_INTERVAL) begin
+        if (interval_value.size() == 64) begin
+          void'(interval_value.pop_front());
+          void'(interval_from.pop_front());
+          void'(interval_sure.pop_front());
+        end
+        interval_value.push_back(int'(reg_cur[a]));
+        interval_from.push_back(cyc);
+        interval_sure.push_back(-1);
+      end
       if (a == A_FLOW_LIMIT || (a >= A_BUF_CAP && a < A_BUF_CAP + 4))
         reopen_recent();
     endfunction
@@ -535,6 +560,8 @@ package aqm_model_pkg;
       if (rw_mask(a) == 0)
         return;
       reg_wend[a] = cyc;
+      if (a == A_INTERVAL)
+        interval_sure[interval_sure.size() - 1] = cyc;
     endfunction
 
     // A write cut by the register-port reset: the bench reads back the value
@@ -543,6 +570,10 @@ package aqm_model_pkg;
         return;
       reg_cur[a] = v;
       reg_wend[a] = cyc;
+      if (a == A_INTERVAL) begin
+        interval_value[interval_value.size() - 1] = int'(v);
+        interval_sure[interval_sure.size() - 1] = cyc;
+      end
     endfunction
 
     // Expected read value; counters and BUF_USED return a range
@@ -1423,10 +1454,10 @@ package aqm_model_pkg;
       longint dmin;
       longint w;
       w = (nhi - nlo) + xw;
-      if (w >= TIME_HALF / 2)
+      if (w >= TIME_LEAD)
         return 2;
       dmin = tdiff(nlo, xlo + xw);
-      if (dmin >= 0 && dmin + w < TIME_HALF)
+      if (dmin >= 0 && dmin + w < TIME_AHEAD)
         return 1;
       if (dmin + w < 0)
         return 0;
@@ -1473,25 +1504,52 @@ package aqm_model_pkg;
       return pick3(time_ge(nlo, nhi, s.fa, s.fa_w));
     endfunction
 
-    // Background pass: stale flag over the idle span since the last serve
-    function void stale_update(ref codel_t s, input flow_rec f, input codel_params_t par,
-                               input longint nlo, input longint nhi);
+    // Background pass: stale flag over the idle span since the last serve.
+    // INTERVAL may have changed during the span, so each value is taken over
+    // the cycles in which it surely, or possibly, was in force.
+    function void stale_update(ref codel_t s, input flow_rec f, input longint nlo, input longint nhi);
       longint need;
       longint from;
       longint sure_run;
       longint maybe_run;
+      longint run;
+      longint lo;
+      longint hi;
+      int     last;
       if (s.dropping || s.stale)
         return;
-      need = (SWEEP_VISIT + 2 * unit + 64 + unit - 1) / unit;
-      from = 16 * longint'(par.interval);
-      if (s.dn_w >= TIME_HALF / 2) begin
+      if (s.dn_w >= TIME_LEAD) begin
         if (s.count - s.lastcount > 1)
           s.stale = choose();
         return;
       end
-      sure_run = offset_run(f.last_hi, nlo, s.dn, from + s.dn_w, TIME_HALF);
-      maybe_run = offset_run(f.last_lo, nhi, s.dn, from, TIME_RANGE) +
-                  offset_run(f.last_lo, nhi, s.dn, 0, s.dn_w);
+      need = (SWEEP_VISIT + 2 * unit + 64 + unit - 1) / unit;
+      sure_run = 0;
+      maybe_run = 0;
+      last = interval_value.size() - 1;
+      foreach (interval_value[k]) begin
+        from = 16 * longint'(interval_value[k]);
+
+        if (interval_sure[k] >= 0) begin
+          lo = time_hi(interval_sure[k]) + 1;
+          if (lo < f.last_hi)
+            lo = f.last_hi;
+          hi = nlo;
+          if (k < last && time_lo(interval_from[k + 1]) - 1 < hi)
+            hi = time_lo(interval_from[k + 1]) - 1;
+          run = offset_run(lo, hi, s.dn, from + s.dn_w, TIME_AHEAD);
+          if (run > sure_run)
+            sure_run = run;
+        end
+
+        lo = time_lo(interval_from[k]);
+        if (lo < f.last_lo)
+          lo = f.last_lo;
+        hi = nhi;
+        if (k < last && interval_sure[k + 1] >= 0 && time_hi(interval_sure[k + 1]) < hi)
+          hi = time_hi(interval_sure[k + 1]);
+        maybe_run += offset_run(lo, hi, s.dn, from, TIME_AHEAD + s.dn_w);
+      end
       if (sure_run >= need)
         s.stale = 1;
       else if (maybe_run > 0)
@@ -1513,7 +1571,7 @@ package aqm_model_pkg;
       how = END_DELIVER;
       sim_previous = 0;
       sim_stale = 0;
-      stale_update(s, f, par, nlo, nhi);
+      stale_update(s, f, nlo, nhi);
       if (pk.size() == 0) begin
         drops = 99;
         return;
@@ -1564,11 +1622,11 @@ package aqm_model_pkg;
         delta = s.count - s.lastcount;
         w = (nhi - nlo) + s.dn_w;
         dmin = tdiff(nlo, s.dn + s.dn_w);
-        if (w >= TIME_HALF / 2)
+        if (w >= TIME_LEAD)
           age_ok = 2;
-        else if (dmin >= 0 && dmin + w < 16 * longint'(par.interval))
+        else if (dmin + w < 16 * longint'(par.interval))
           age_ok = 1;
-        else if (dmin >= 16 * longint'(par.interval) && dmin + w < TIME_HALF)
+        else if (dmin >= 16 * longint'(par.interval) && dmin + w < TIME_AHEAD)
           age_ok = 0;
         else
           age_ok = 2;
@@ -1697,6 +1755,14 @@ package aqm_model_pkg;
         if (flows[fid].cand[k].count > m)
           m = flows[fid].cand[k].count;
       return m;
+    endfunction
+
+    // Dropping in every state the model holds
+    function bit codel_dropping(int fid);
+      foreach (flows[fid].cand[k])
+        if (!flows[fid].cand[k].dropping)
+          return 0;
+      return 1;
     endfunction
 
     function int codel_count_min(int fid);

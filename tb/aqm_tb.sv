@@ -205,6 +205,12 @@ module aqm_tb;
   bit [3:0]     rotation_set;
   int           rotation_last;
   int           rotation_breaks;
+  bit [3:0]     steady_set;
+  int           passed_by [NUM_IFS][NUM_IFS];
+  int           steady_checked;
+  int           steady_breaks;
+  int           watch_if;
+  longint       watch_drops [$];
 
   // Register port history
   bit           prev_reg_ack;
@@ -446,6 +452,10 @@ module aqm_tb;
           head_drops_seen++;
           drops_in_window++;
           last_serve[drop_if] = cyc;
+          for (int j = 0; j < NUM_IFS; j++)
+            passed_by[drop_if][j] = 0;
+          if (int'(drop_if) == watch_if)
+            watch_drops.push_back(cyc);
         end else
           tail_drops_seen++;
       end
@@ -473,6 +483,23 @@ module aqm_tb;
           end
           rotation_last = int'(deq_if);
         end
+        // round robin with a steady set: an interface that the test holds
+        // backlogged and ready is served, by a delivery or a head drop,
+        // between any two deliveries of another interface
+        for (int j = 0; j < NUM_IFS; j++)
+          passed_by[deq_if][j] = 0;
+        for (int i = 0; i < NUM_IFS; i++)
+          if (steady_set[i] && i != int'(deq_if)) begin
+            passed_by[i][deq_if]++;
+            if (passed_by[i][deq_if] == 2) begin
+              steady_breaks++;
+              if (steady_breaks <= 3)
+                fail($sformatf("second delivery for interface %0d while interface %0d, backlogged and ready, waited",
+                               deq_if, i));
+            end
+          end
+        if (steady_set != 0)
+          steady_checked++;
         m.ev_deliver(int'(deq_buf), int'(deq_len), int'(deq_if),
                      decide_lo > egr_rise[deq_if] ? decide_lo : egr_rise[deq_if]);
         for (int k = 0; k < 3; k++)
@@ -936,6 +963,26 @@ module aqm_tb;
     step(APPEND_LAG + 8);
   endtask
 
+  // Arm the round-robin check over the interfaces in set
+  function automatic void hold_turns(bit [3:0] set);
+    for (int i = 0; i < NUM_IFS; i++)
+      for (int j = 0; j < NUM_IFS; j++)
+        passed_by[i][j] = 0;
+    steady_set = set;
+  endfunction
+
+  // CoDel at one-cycle units that drops three packets in every window of a
+  // backlogged flow
+  task automatic heavy_drops();
+    set_time_unit(0);
+    reg_write(A_TARGET, 20);
+    reg_write(A_INTERVAL, 100);
+    for (int n = 0; n < 64; n++)
+      reg_write(A_LAW + 12'(n), 1);
+    for (int i = 0; i < NUM_IFS; i++)
+      reg_write(A_BUF_CAP + 12'(i), 2047);
+  endtask
+
   task automatic set_time_unit(int prescale);
     reg_write(A_PRESCALE, prescale);
     step(1100);
@@ -1053,6 +1100,8 @@ module aqm_tb;
     deq_cpp = real'(cyc - c0) / real'(deq_transfers - d0);
     $display("workload: %0d enqueues, %0d deliveries, %0d head drops in %0d cycles, most drops in one window %0d",
              enq_transfers - e0, deq_transfers - d0, head_drops_seen - h0, cyc - c0, max_drops_between);
+    $display("workload: sustained, %0.3f cycles a delivery, head drops a delivery %0.2f", deq_cpp,
+             real'(head_drops_seen - h0) / real'(deq_transfers - d0));
     if (!backlogged)
       fail("workload: an interface ran dry in the measurement window");
     if (head_drops_seen - h0 == 0)
@@ -1060,11 +1109,13 @@ module aqm_tb;
     if (max_drops_between < 3)
       fail("workload: no delivery window with three head drops");
     $display("FIGURE enqueue_cycles_per_packet %0.3f", enq_cpp);
-    $display("FIGURE delivery_cycles_per_packet %0.3f", deq_cpp);
 
     auto_source = 0;
     wait_drained();
     check_counters();
+
+    workload_drops(used);
+    default_traffic();
 
     // latency with the engine idle and no drops
     reg_write(A_TARGET, 32'h1FFFFF);
@@ -1076,6 +1127,60 @@ module aqm_tb;
           worst = lat;
       end
     $display("FIGURE delivery_latency_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  // Delivery rate with three head drops in every window. One flow for each
+  // interface is backlogged with egress stalled, then all four interfaces
+  // run while the receive DMA takes every buffer offered.
+  task automatic workload_drops(ref bit used [NUM_FLOWS]);
+    logic [103:0] ts [$];
+    logic [103:0] bulk [NUM_IFS];
+    longint       c0;
+    longint       d0;
+    longint       h0;
+    longint       start;
+    real          cpp;
+    real          drops;
+
+    egr_ready = 4'h0;
+    wait_quiet();
+    heavy_drops();
+    rx_pool_max = NUM_BUFS;
+    ret_delay_min = 1;
+    ret_delay_max = 20;
+    for (int i = 0; i < NUM_IFS; i++) begin
+      pick_tuples(i, 1, used, ts);
+      bulk[i] = ts[0];
+    end
+    for (int k = 0; k < 440; k++)
+      for (int i = 0; i < NUM_IFS; i++)
+        send(bulk[i], 60 + rnd(200), i);
+    wait_sent();
+    wait_quiet();
+
+    // deliveries 20 to 420, all four interfaces backlogged throughout
+    d0 = deq_transfers;
+    egr_ready = 4'hF;
+    while (deq_transfers - d0 < 20 && cyc < 200000)
+      step();
+    hold_turns(4'hF);
+    c0 = cyc;
+    h0 = head_drops_seen;
+    start = deq_transfers;
+    while (deq_transfers - start < 400 && cyc < 200000)
+      step();
+    hold_turns(4'h0);
+    cpp = real'(cyc - c0) / real'(deq_transfers - start);
+    drops = real'(head_drops_seen - h0) / real'(deq_transfers - start);
+    $display("workload: %0d deliveries and %0d head drops in %0d cycles, head drops a delivery %0.2f",
+             deq_transfers - start, head_drops_seen - h0, cyc - c0, drops);
+    $display("FIGURE delivery_cycles_per_packet %0.3f", cpp);
+    if (drops < 2.5)
+      fail($sformatf("workload: %0.2f head drops a delivery, fewer than 2.5", drops));
+    if (cpp > 8.0)
+      fail($sformatf("workload: %0.3f cycles a delivery with head drops, more than 8", cpp));
+    wait_drained();
     check_counters();
   endtask
 
@@ -1360,6 +1465,61 @@ module aqm_tb;
     wait_quiet();
     check_counters();
     egr_ready = 4'hF;
+    wait_drained();
+    check_counters();
+
+    order_turns(used);
+  endtask
+
+  // Round robin between interfaces. Interface 3 serves one flow with three
+  // head drops in every window, interface 1 one-packet flows, and a packet
+  // for interface 0 arrives now and then. Interfaces 1 and 3 stay backlogged
+  // and ready throughout the check.
+  task automatic order_turns(ref bit used [NUM_FLOWS]);
+    logic [103:0] heavy [$];
+    logic [103:0] light [$];
+    logic [103:0] spare [$];
+    int           fh;
+    int           base;
+    int           next_spare;
+    int           gap;
+
+    egr_ready = 4'h0;
+    reg_write(A_FLOW_LIMIT, 1023);
+    wait_quiet();
+    heavy_drops();
+    pick_tuples(3, 1, used, heavy);
+    pick_tuples(1, 120, used, light);
+    pick_tuples(0, 100, used, spare);
+    fh = flow_for(3, heavy[0]);
+    rx_pool_max = 32;
+
+    for (int k = 0; k < 240; k++)
+      send(heavy[0], 64 + rnd(200), 3);
+    foreach (light[k])
+      send(light[k], 64 + rnd(200), 1);
+    wait_sent();
+
+    egr_ready = 4'hB;
+    step(100);
+    base = steady_checked;
+    next_spare = 0;
+    hold_turns(4'hA);
+    gap = 0;
+    while (m.held(fh) > 24 && m.charge_lo(1) > 8 && next_spare < spare.size()) begin
+      if (gap == 0) begin
+        send(spare[next_spare], 64 + rnd(200), 0);
+        next_spare++;
+        gap = 30 + rnd(61);
+      end
+      gap--;
+      step();
+    end
+    hold_turns(4'h0);
+    $display("order: %0d deliveries checked for round robin over interfaces 1 and 3, %0d packets for interface 0",
+             steady_checked - base, next_spare);
+    if (steady_checked - base < 100)
+      fail("order: too few deliveries with interfaces 1 and 3 backlogged");
     wait_drained();
     check_counters();
   endtask
@@ -2039,6 +2199,60 @@ module aqm_tb;
     rx_pool_max = 8;
   endtask
 
+  // Flow X on interface 0 runs alone to a drop count near 10, and re-enters
+  // dropping soon after while flow Y on interface 2 shares the engine and
+  // deq_ready is high one cycle in five, so that each serve of X waits. The
+  // re-entry restarts from the previous run, and the first two drops lie
+  // LAW 8 apart, not LAW 0.
+  task automatic wrap_reentry();
+    logic [103:0] ts [$];
+    logic [103:0] xt;
+    logic [103:0] yt;
+    int           fx;
+    int           fy;
+    int           base;
+    longint       spacing;
+
+    pick_tuples(0, 1, wrap_used, ts);
+    xt = ts[0];
+    pick_tuples(2, 1, wrap_used, ts);
+    yt = ts[0];
+    fx = flow_for(0, xt);
+    fy = flow_for(2, yt);
+
+    egr_ready = 4'h0;
+    for (int k = 0; k < 160; k++)
+      send(xt, 64, 0);
+    wait_sent();
+    step(1500);
+    egr_ready = 4'h1;
+    wait_flow(fx);
+    egr_ready = 4'h0;
+    $display("wrap: flow X drop count %0d to %0d", m.codel_count_min(fx), m.codel_count_max(fx));
+
+    base = m.restarts_previous;
+    for (int k = 0; k < 80; k++) begin
+      send(xt, 64, 0);
+      send(yt, 64, 2);
+    end
+    wait_sent();
+    step(1500);
+    watch_drops.delete();
+    watch_if = 0;
+    deq_ready_period = 5;
+    egr_ready = 4'h5;
+    wait_flow(fx);
+    wait_flow(fy);
+    egr_ready = 4'h0;
+    deq_ready_period = 0;
+    watch_if = -1;
+    spacing = watch_drops.size() < 2 ? 0 : watch_drops[1] - watch_drops[0];
+    $display("wrap: flow X re-entered at drop count %0d to %0d, first two drops %0d cycles apart",
+             m.codel_count_min(fx), m.codel_count_max(fx), spacing);
+    if (m.restarts_previous == base || spacing == 0 || spacing > int'(m.reg_value(A_LAW)) / 2)
+      fail("wrap: flow X did not restart from its previous run");
+  endtask
+
   task automatic test_wrap();
     logic [103:0] ts [$];
     logic [103:0] st;
@@ -2049,9 +2263,15 @@ module aqm_tb;
     int           e1;
     bit           early;
     bit           late;
+    logic [103:0] dt;
     int           fs;
     int           fl;
+    int           fd;
     longint       t0;
+    longint       d_stopped;
+    int           held_at_stop;
+    longint       spacing;
+    int           law0;
 
     boot();
     default_traffic();
@@ -2087,8 +2307,31 @@ module aqm_tb;
     lt = ts[0];
     pick_tuples(2, 1, wrap_used, ts);
     wt = ts[0];
+    pick_tuples(3, 1, wrap_used, ts);
+    dt = ts[0];
     fs = flow_for(1, st);
     fl = flow_for(0, lt);
+    fd = flow_for(3, dt);
+
+    // flow D on interface 3: a dropping run stopped with packets left
+    egr_ready = 4'h0;
+    for (int k = 0; k < 160; k++)
+      send(dt, 64, 3);
+    wait_sent();
+    step(1500);
+    egr_ready = 4'h8;
+    while (m.codel_count_min(fd) < 3 && cyc < 200000)
+      step();
+    egr_ready = 4'h0;
+    wait_quiet();
+    d_stopped = cyc;
+    held_at_stop = m.held(fd);
+    $display("wrap: flow D stopped at drop count %0d to %0d with %0d packets", m.codel_count_min(fd),
+             m.codel_count_max(fd), held_at_stop);
+    if (!m.codel_dropping(fd) || held_at_stop < 16)
+      fail("wrap: flow D is not dropping with packets left");
+
+    wrap_reentry();
 
     // flow S on interface 1: a dropping run that ends with a count above 2
     egr_ready = 4'h0;
@@ -2097,18 +2340,38 @@ module aqm_tb;
     wait_sent();
     step(1500);
     egr_ready = 4'h2;
-    wait_drained();
+    wait_flow(fs);
     egr_ready = 4'h0;
     t0 = cyc;
     $display("wrap: flow S drop count %0d to %0d", m.codel_count_min(fs), m.codel_count_max(fs));
     if (m.codel_count_min(fs) < 3)
       fail("wrap: flow S did not reach a drop count of 3");
 
+    // INTERVAL at its largest legal value while S and D wait: 16 intervals
+    // are 2^20 - 16 units
+    reg_write(A_INTERVAL, 65535);
+
     // flow L on interface 0: thirty packets wait through the wrap, eighty
     // more arrive 1500 cycles before it is served
     for (int k = 0; k < 30; k++)
       send(lt, 64, 0);
     wait_sent();
+
+    // D served 2^20 + 2^18 units after it stopped: its first-above and
+    // drop-next times are past, not ahead, so it drops at once
+    while (cyc < d_stopped + 1310720)
+      step(64);
+    watch_drops.delete();
+    watch_if = 3;
+    egr_ready = 4'h8;
+    wait_flow(fd);
+    egr_ready = 4'h0;
+    watch_if = -1;
+    $display("wrap: flow D %0d head drops of %0d packets after %0d cycles", watch_drops.size(), held_at_stop,
+             cyc - d_stopped);
+    if (watch_drops.size() < 3)
+      fail("wrap: flow D past 2^20 units made fewer than three head drops");
+
     // flow W on interface 2: arrivals just before and after the counter value
     // wraps (a counter that starts at 0 at the core reset), all served well
     // within TARGET; a sojourn taken without the modulo would drop them
@@ -2149,11 +2412,22 @@ module aqm_tb;
     // recent one, so only the stale flag restarts the run at a count of 1
     while (cyc < t0 + 2097152 + 2000)
       step();
+    watch_drops.delete();
+    watch_if = 1;
     egr_ready = 4'h2;
     wait_drained();
+    watch_if = -1;
     $display("wrap: flow S drop count %0d to %0d after re-entry", m.codel_count_min(fs), m.codel_count_max(fs));
     if (m.restarts_stale == 0)
       fail("wrap: no entry into dropping was held to a count of 1 by the stale flag");
+
+    // re-entry at a count of 1 spaces the first two drops by LAW 0, within
+    // one serve and the report lag
+    law0 = int'(m.reg_value(A_LAW));
+    spacing = watch_drops.size() < 2 ? 0 : watch_drops[1] - watch_drops[0];
+    $display("wrap: flow S first two drops after re-entry %0d cycles apart, LAW 0 is %0d", spacing, law0);
+    if (spacing < law0 - 8 || spacing > law0 + 40)
+      fail("wrap: flow S did not re-enter dropping at a count of 1");
     m.codel_dump(fs);
     m.codel_dump(fl);
     check_counters();
@@ -2555,6 +2829,10 @@ module aqm_tb;
     rotation_set = 4'h0;
     rotation_last = -1;
     rotation_breaks = 0;
+    steady_set = 4'h0;
+    steady_checked = 0;
+    steady_breaks = 0;
+    watch_if = -1;
     prev_reg_ack = 0;
     reg_reset_seen = 0;
     prev_reg_req = 0;
