@@ -62,7 +62,8 @@ interface specification, section 6.
        ``buf_valid``, ``deq_valid`` and ``drop_valid`` stay low until the
        flow table has been cleared, at most 1,100 cycles after the release,
        and ``STATUS`` bit 0 then reads 1. A register access that is pending
-       during the reset is acknowledged after the sweep.
+       during the reset is made after the sweep and then acknowledged, so a
+       write lands on the reset values.
    * - ``reg_rst_n``
      - Allowed.
      - ``reg_ack`` and ``reg_rdata`` are held at 0 and no request is taken.
@@ -75,10 +76,12 @@ The order of release is free, because the ready and valid outputs stay low
 until the sweep has ended. The following order is recommended:
 
 1. Release ``reg_rst_n`` and ``rst_n`` with both clocks running.
-2. Wait until ``STATUS`` bit 0 reads 1. An access made earlier is
-   acknowledged after the sweep.
+2. Wait until ``STATUS`` bit 0 reads 1. An access made earlier is made
+   after the sweep and then acknowledged.
 3. Write the configuration (seeds, quanta, caps, CoDel parameters and the
-   control-law table if it differs from its reset values).
+   control-law table if it differs from its reset values). 16 times
+   ``INTERVAL`` must stay below 2^20 units and every ``LAW`` entry below
+   2^19 units (the interface specification, section 3.6).
 4. Release the DMAs, or let them start traffic.
 
 Step 3 comes before step 4 to avoid the reordering that a changed seed causes
