@@ -135,8 +135,11 @@ proc repair_setup_eco {} {
 # u_flow_update.x_hits[0], 0.285 ns). On the ceded 5_5 database of R15 that
 # took pass 1 from -0.070 to -0.043 ns (trial E17a, 53 buffers in nine runs);
 # keeping the last buffer of each run gave -0.032 ns in pass 1 and -0.068 ns
-# in pass 2 (trial E17b), and is not used.
-set chain_box 50.0
+# in pass 2 (trial E17b), and is not used. The box is 100 um since run R25,
+# whose ceded repair rounds strung 50 buffers (rebuffer30525 to
+# rebuffer30475, after u_dequeue.rd2_pkt[0]) over 51.4 by 49.1 um, 5.2 ns of
+# the worst path (-0.120 ns), which a box of 50 um let through.
+set chain_box 100.0
 set chain_min 2
 
 proc chain_buffer {inst} {
