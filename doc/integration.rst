@@ -195,23 +195,23 @@ those of the kit: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 
 The insertion delays measured by the project's clock check
 (``make check-clock``) on the final database of each revision with extracted
-wires in run R24 are listed in the following table.
+wires in run R25 are listed in the following table.
 
 =========  ====  =========  =======  =======  =======  ========
 Revision   Run   Clock      Corner   Min ns   Max ns   Skew ns
 =========  ====  =========  =======  =======  =======  ========
-base       R24   clk        slow     1.811    2.107    0.295
-base       R24   clk        typ      1.155    1.388    0.233
-base       R24   clk        fast     0.787    0.971    0.184
-base       R24   reg_clk    slow     2.060    2.145    0.084
-base       R24   reg_clk    typ      1.283    1.346    0.064
-base       R24   reg_clk    fast     0.870    0.921    0.050
-ceded      R24   clk        slow     1.767    2.170    0.403
-ceded      R24   clk        typ      1.127    1.414    0.287
-ceded      R24   clk        fast     0.770    0.975    0.205
-ceded      R24   reg_clk    slow     2.077    2.107    0.030
-ceded      R24   reg_clk    typ      1.297    1.320    0.023
-ceded      R24   reg_clk    fast     0.880    0.899    0.019
+base       R25   clk        slow     1.768    2.194    0.426
+base       R25   clk        typ      1.123    1.443    0.320
+base       R25   clk        fast     0.763    1.009    0.246
+base       R25   reg_clk    slow     2.116    2.177    0.061
+base       R25   reg_clk    typ      1.322    1.363    0.041
+base       R25   reg_clk    fast     0.899    0.929    0.029
+ceded      R25   clk        slow     1.737    2.147    0.410
+ceded      R25   clk        typ      1.107    1.391    0.283
+ceded      R25   clk        fast     0.757    0.951    0.193
+ceded      R25   reg_clk    slow     2.109    2.190    0.080
+ceded      R25   reg_clk    typ      1.315    1.365    0.050
+ceded      R25   reg_clk    fast     0.891    0.923    0.032
 =========  ====  =========  =======  =======  =======  ========
 
 The top plans its clock tree with 3.0 ns for this block. For the final tree
@@ -242,20 +242,20 @@ can take either while the floorplan of the Wi-Fi MAC offload to the east is
 settled. The ceded revision is the base revision less a strip of 6% of the
 base width on the east side. Both share the die origin at the south-west
 corner, the height, the west edge and the macro positions. The measured
-outlines of run R15 are listed in the following table. They agree with the
+outlines of run R25 are listed in the following table. They agree with the
 outline report of each build, the LEF abstracts and the headers of the pin
 tables.
 
 =========  =========================  =========================  ==========
 Revision   Die um                     Core um                    Die mm2
 =========  =========================  =========================  ==========
-base       3,029.76 by 2,022.30       2,989.44 by 1,976.94       6.127
-ceded      2,847.84 by 2,022.30       2,807.52 by 1,976.94       5.759
+base       3,037.92 by 2,022.30       2,997.60 by 1,976.94       6.144
+ceded      2,856.00 by 2,022.30       2,815.68 by 1,976.94       5.776
 =========  =========================  =========================  ==========
 
 The strip is 181.92 um wide and runs the full height of the die, from
-x = 2,847.84 um to x = 3,029.76 um in base coordinates. The east edge of the
-ceded die at x = 2,847.84 um is the new abutment line. The core lies 20.16 um
+x = 2,856.00 um to x = 3,037.92 um in base coordinates. The east edge of the
+ceded die at x = 2,856.00 um is the new abutment line. The core lies 20.16 um
 inside the east and west edges and 22.68 um inside the north and south edges.
 No macro and no pin lies in the strip, and the macros keep 20 um of clearance
 to the east edge of the ceded core.
@@ -265,9 +265,9 @@ to the east edge of the ceded core.
 
 The 316 signal pins of each revision are listed in the committed pin tables,
 ``doc/pins/aqm_base_pins.tsv`` and ``doc/pins/aqm_ceded_pins.tsv``, which
-``flow/pin_order.tcl`` writes from the final database of each revision (written
-at commit 17c9d9b; run R15 built the same pins, as ``make check-pins``
-shows). Each row gives the port, its edge and layer, the centre of the pin in
+``flow/pin_order.tcl`` writes from the final database of each revision
+(written from the databases of run R25, whose outline follows the cell area of
+the RTL as it stands). Each row gives the port, its edge and layer, the centre of the pin in
 um from the die origin, its width along the edge and its order along the
 edge. The order is counted from the south-west corner, west to east on the
 north and south edges and south to north on the east and west edges. The
@@ -289,13 +289,13 @@ in the following table, with positions along the edge.
      - 144
      - Metal4
      - 1.44
-     - x 1,472.64 to 1,678.56
+     - x 1,476.48 to 1,682.40
    * - South
      - ``deq_*``, ``drop_*``, ``ret_*``
      - 67
      - Metal4
      - 1.44
-     - x 1,527.84 to 1,622.88
+     - x 1,532.16 to 1,627.20
    * - East
      - ``reg_*`` with ``reg_clk`` and ``reg_rst_n``
      - 81
@@ -317,7 +317,7 @@ in the following table, with positions along the edge.
 
 Each pin is 0.20 um wide along its edge and 1.0 um deep. The north, south
 and west pins lie at the same positions in both revisions. The east pins are
-centred at x = 3,029.26 um in base and x = 2,847.34 um in ceded, at the same
+centred at x = 3,037.42 um in base and x = 2,855.50 um in ceded, at the same
 heights.
 
 The checks that hold the tables and the two revisions together are listed in

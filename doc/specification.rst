@@ -39,9 +39,9 @@ Modes                     ``func`` and ``shift`` (section 5.1)
 Flow queues               1,024
 Buffers                   2,048
 Egress interfaces         4
-Standard cells            29,323 after synthesis (section 10)
+Standard cells            30,191 after synthesis (section 10)
 Memories                  16 two-port SRAM macros, 2.162 mm2
-Base die                  3,029.76 um by 2,022.30 um (section 6.1)
+Base die                  3,037.92 um by 2,022.30 um (section 6.1)
 Signal layers             Metal1 to Metal5
 Supply pins               VDD and VSS on TopMetal1
 Scan                      8 chains
@@ -506,18 +506,19 @@ The 0.4 ns between the planned and the allowed insertion delay covers the
 difference between this estimate and the built tree. The branches behind
 clock gates are balanced with the others.
 
-The built trees of run R24 (release 1.4), measured on the final databases with extracted
-wires, are listed in the following table (slow corner; every corner is in the
-integration notes, section 3). In both revisions the trees meet the limits of
-3.0 ns and 0.6 ns, and the ceded ``clk`` skew is just over the planned 0.4 ns.
+The built trees of run R25 (release 1.5), measured on the final databases
+with extracted wires, are listed in the following table (slow corner; every
+corner is in the integration notes, section 3). In both revisions the trees
+meet the limits of 3.0 ns and 0.6 ns, and the ``clk`` skew of both revisions is
+just over the planned 0.4 ns.
 
 =========  =========  ==================  ========
 Revision   Clock      Insertion ns        Skew ns
 =========  =========  ==================  ========
-base       clk        1.811 to 2.107      0.295
-base       reg_clk    2.060 to 2.145      0.084
-ceded      clk        1.767 to 2.170      0.403
-ceded      reg_clk    2.077 to 2.107      0.030
+base       clk        1.768 to 2.194      0.426
+base       reg_clk    2.116 to 2.177      0.061
+ceded      clk        1.737 to 2.147      0.410
+ceded      reg_clk    2.109 to 2.190      0.080
 =========  =========  ==================  ========
 
 6. Floorplan
@@ -531,7 +532,8 @@ The outline is designed for the ceded revision. Its starting utilisation is
 The base revision is a 1.5:1 rectangle with its long side east to west, and
 the ceded revision is the base less a strip of 6% of the base width on the
 east side. The outline is derived in the following table from the estimates,
-with the measured values of the first synthesis beside them.
+with the measured values of the synthesis of the RTL as it stands beside them
+(run R25).
 
 .. list-table::
    :header-rows: 1
@@ -541,26 +543,26 @@ with the measured values of the first synthesis beside them.
      - Value
      - Source
    * - Standard-cell area after synthesis, before scan
-     - 0.503 mm2 (plan: about 0.6 mm2)
+     - 0.510 mm2 (plan: about 0.6 mm2)
      - synthesis
    * - Macro area, 12 x 685.49 x 219.77 um plus 4 x 402.61 x 219.77 um
      - 2.162 mm2
      - macro LEF
    * - Ceded core area, (cells + macros) / 0.48
-     - 5.552 mm2 (plan: about 5.75 mm2)
+     - 5.566 mm2 (plan: about 5.75 mm2)
      - derived
    * - Base die W by W / 1.5 without core margins, with 0.94 W x W / 1.5
        equal to the ceded core area
-     - about 3,030 um by 2,020 um
+     - about 2,980 um by 1,987 um
      - derived
    * - Base die W by W / 1.5 with core margins of 20.16 um and 22.68 um
-     - 3,029.76 um by 2,022.30 um
+     - 3,037.92 um by 2,022.30 um
      - floorplan
    * - Ceded die, 0.94 W by W / 1.5
-     - 2,847.84 um by 2,022.30 um
+     - 2,856.00 um by 2,022.30 um
      - floorplan
    * - Ceded core
-     - 2,807.52 um by 1,976.94 um
+     - 2,815.68 um by 1,976.94 um
      - floorplan
    * - Strip, 0.06 W
      - 181.92 um
@@ -571,7 +573,7 @@ floorplan script solves the same condition from the measured area and snaps
 the result to the row grid. Scan flops, the clock tree, repair and the hold
 delay cells add to the cell area after synthesis. Even with them, the logic is
 estimated to fill about a quarter of the core area outside the macros. After
-layout the cell area was 0.792 mm2 in each revision (run R24).
+layout the cell area was 0.805 mm2 in base and 0.801 mm2 in ceded (run R25).
 
 6.2 Macro rows
 --------------
@@ -923,7 +925,8 @@ scripts has been seen to fail on a deliberately damaged input.
 The block is planned at about 32,000 standard cells, counted after synthesis
 without buffers and tie cells, and at about 0.6 mm2 of cell area. The first
 synthesis gave 29,323 cells, 5,778 flops, 80 clock gates and 0.503 mm2 with
-``FWD_DEPTH`` at 4. The limits
+``FWD_DEPTH`` at 4, and the RTL as it stands gives 30,191 cells and 0.510 mm2
+(run R25). The limits
 allow at most 64,000 cells. The largest register groups follow from the
 widths in the interface specification and in section 3, as listed in the
 following table.
