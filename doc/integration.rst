@@ -14,13 +14,10 @@ west edge. It is delivered in two outline revisions, ``base`` and ``ceded``
 (section 5). The ports and their behaviour are defined in the interface
 specification, and the design behind them in the design specification.
 
-Measured figures in these notes come from run R24, in which ``make signoff
-RELEASE=1`` built both revisions from one synthesised netlist on commit
-3c20a19 (release 1.4), from an empty build folder, and signed them off. A
-figure from another run names it. R24 wrote the placement and clock tree of
-run R15 (commit fc3d5b3) again (R23 with equal checksums, R24 with equal
-DEF), so that figures of the floorplan, pins, scan chains and clock tree
-before routing are R15's as well.
+Measured figures in these notes come from run R25 (release 1.5), which laid
+out both revisions from one synthesised netlist of the RTL as it stands, from
+an empty build folder, and signed them off with ``make signoff RELEASE=1`` on
+commit c375592. A figure from another run names it.
 The release verdicts are in the README.
 
 1. Connections
@@ -335,18 +332,19 @@ the following table.
        database of its revision, in all columns and in the header with the
        die outline. ``make pin-tables`` rewrites the tables from the final
        databases.
-     - passed on both revisions, 316 pins each (R15, R23, R24)
+     - passed on both revisions, 316 pins each, on the tables written from
+       R25's databases (R25)
    * - ``make check-revision``
      - The placed databases of both revisions. The 16 macros keep their
        position and orientation, and the north, south and west pins their
        position. Every east pin moves in by exactly the strip width of the
        outline report at the same height, so the east pins keep their order
        and spacing, and each lies on the east edge of the ceded die.
-     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23, R24)
+     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23 to R25)
    * - ``make check-floorplan``
      - Among its 13 items, no north, south or west pin in the strip, and the
        pin count of each edge.
-     - passed, both revisions (R15, R23, R24)
+     - passed, both revisions (R15, R23 to R25)
 
 Each comparison has a damaged input on which it must fail.
 ``make check-pins-bad`` swaps two east pins in a copy of a table, and
@@ -397,8 +395,8 @@ table.
 =========  ====  ======================  ======================  =============
 Revision   Run   VDD                     VSS                     Power
 =========  ====  ======================  ======================  =============
-base       R24   0.063% (0.759 mV)       0.058% (0.699 mV)       62.70 mW
-ceded      R24   0.050% (0.596 mV)       0.052% (0.621 mV)       61.80 mW
+base       R25   0.056% (0.676 mV)       0.093% (1.12 mV)        62.22 mW
+ceded      R25   0.053% (0.638 mV)       0.053% (0.637 mV)       61.39 mW
 =========  ====  ======================  ======================  =============
 
 The power is the sign-off's figure for the workload bench run at the typical
@@ -503,9 +501,9 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
-In runs R15, R19, R21, R22, R23 and R24 both folders passed the check. The
+In runs R15, R19 and R21 to R25 both folders passed the check. The
 differences between the model and the routed database (model less routed
-setup slack, in ns; run R24) are listed in
+setup slack, in ns; run R25) are listed in
 the following table. The routed figures without derates are those of the
 same timing as the model; the last columns apply the sign-off's derates of
 0.95 and 1.05, which the model does not hold. A top that times the block from
@@ -515,38 +513,38 @@ of each budget in hand.
 ========  ======  ===================  ===============  =================
 Revision  Corner  Path                 Without derates  Derates 0.95/1.05
 ========  ======  ===================  ===============  =================
-base      slow    ``buf_ready`` in     -0.011           +0.227
-base      slow    ``drop_buf[2]`` out  +0.032           +0.171
-base      typ     ``buf_ready`` in     -0.007           +0.141
-base      typ     ``drop_buf[2]`` out  +0.018           +0.106
-base      fast    ``buf_ready`` in     -0.003           +0.093
-base      fast    ``drop_buf[2]`` out  +0.009           +0.068
-ceded     slow    ``buf_ready`` in     -0.015           +0.224
-ceded     slow    ``drop_buf[2]`` out  +0.032           +0.175
-ceded     typ     ``buf_ready`` in     -0.008           +0.140
+base      slow    ``buf_ready`` in     -0.009           +0.234
+base      slow    ``drop_buf[2]`` out  +0.031           +0.173
+base      typ     ``buf_ready`` in     -0.006           +0.144
+base      typ     ``drop_buf[2]`` out  +0.018           +0.108
+base      fast    ``buf_ready`` in     -0.003           +0.094
+base      fast    ``drop_buf[2]`` out  +0.009           +0.070
+ceded     slow    ``buf_ready`` in     -0.016           +0.224
+ceded     slow    ``drop_buf[2]`` out  +0.032           +0.176
+ceded     typ     ``buf_ready`` in     -0.009           +0.141
 ceded     typ     ``drop_buf[2]`` out  +0.018           +0.109
-ceded     fast    ``buf_ready`` in     -0.005           +0.093
-ceded     fast    ``drop_buf[2]`` out  +0.009           +0.070
+ceded     fast    ``buf_ready`` in     -0.004           +0.094
+ceded     fast    ``drop_buf[2]`` out  +0.010           +0.071
 ========  ======  ===================  ===============  =================
 
 The sizes of the files of each folder are listed in the following table, in
-bytes (run R24).
+bytes (run R25).
 
 ==================  ==========  ==========
 File                base        ceded
 ==================  ==========  ==========
-``aqm.gds``         68,351,200  67,085,984
-``aqm.lef``         54,090      53,860
-``aqm.v``           5,927,368   5,912,692
-``aqm_physical.v``  13,554,397  12,662,916
-``aqm_slow.spef``   52,384,192  52,793,544
-``aqm_typ.spef``    52,395,453  52,803,963
-``aqm_fast.spef``   52,417,332  52,827,259
+``aqm.gds``         70,632,454  67,924,950
+``aqm.lef``         54,086      53,371
+``aqm.v``           6,007,502   6,003,669
+``aqm_physical.v``  13,657,424  12,792,092
+``aqm_slow.spef``   54,760,933  53,390,315
+``aqm_typ.spef``    54,772,918  53,402,040
+``aqm_fast.spef``   54,796,559  53,422,991
 ``aqm_slow.lib``    231,842     231,842
-``aqm_typ.lib``     231,840     231,840
-``aqm_fast.lib``    231,842     231,842
-``aqm_func.sdc``    124,531     122,959
-``aqm_shift.sdc``   124,862     123,274
+``aqm_typ.lib``     231,840     231,841
+``aqm_fast.lib``    231,842     231,843
+``aqm_func.sdc``    123,441     124,049
+``aqm_shift.sdc``   123,766     124,370
 ==================  ==========  ==========
 
 9. Test
@@ -555,7 +553,7 @@ File                base        ceded
 The block has full scan in 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the west edge. The 5,778 flops are split over the
 chains as listed in the following table, with the same lengths in both
-revisions (runs R15, R23 and R24).
+revisions (runs R15 and R23 to R25).
 
 ==================  ===========  ==============================================
 Chains              Flops each   Content
@@ -579,7 +577,7 @@ must bring both to the pins from one tester source with matched arrival. An
 offset between them at the pins comes out of the hold margin of the paths
 between the two clocks. The project's scan shift simulation passed through
 all eight chains on the final netlists of both revisions, 803 shift cycles
-with no SRAM enabled (runs R15, R23 and R24).
+with no SRAM enabled (runs R15 and R23 to R25).
 
 In ``test_mode`` the reset synchronisers are bypassed, so that ``rst_n`` and
 ``reg_rst_n`` act directly from the tester. During shift both ports of each
@@ -606,10 +604,8 @@ following table.
      - A release run of the ``signoff`` command runs 590 rules of the kit's
        deck on a layout of over 10,000 cells and leaves out the kit's extra
        rules. The full 862 rules ran with 0 violations on both revisions'
-       GDS of run R24 (release 1.4) in DRC-only runs of the ``signoff``
-       command, as they had on base's GDS of run R15 and on ceded's GDS of
-       runs R19 and R21. R23's layouts (release 1.3) have had the 590 rules
-       only.
+       GDS of run R25 (release 1.5) in DRC-only runs of the ``signoff``
+       command, as they had on the layouts of runs R15, R19, R21 and R24.
    * - Fill and density
      - The layout holds standard-cell filler only, with no metal fill on
        Metal1 to Metal5 or TopMetal1 and no Activ or GatPoly fill. The
@@ -625,13 +621,12 @@ following table.
        budgets of section 2 passes through an SRAM, since each port meets a
        flop.
    * - Ceded setup
-     - Run R15 missed setup at the slow corner by 0.110 ns in ceded, on
-       paths from the forwarding window of ``flow_update`` to the list
-       heads of ``scheduler``. Run R23 met it by +0.133 ns after the
-       repair rounds on extracted wires, with no setup ECO. Run R24 meets
-       it by +0.120 ns after the setup ECO (stage 5_6 removed 35 buffers in
-       runs, stage 5_7 moved 4 buffers next to their drivers); its repair
-       rounds ended at -0.074 ns.
+     - Run R25 meets setup at the slow corner in ceded by +0.182 ns after
+       the setup ECO. Its repair rounds ended at -0.120 ns on one endpoint,
+       behind a run of 50 buffers that they had strung after
+       ``u_dequeue.rd2_pkt[0]``. Stage 5_6 removed it with five shorter runs
+       (61 buffers) and stage 5_7 moved 6 buffers next to their drivers.
+       Base met setup by +0.116 ns without the ECO stages changing it.
    * - Antenna data of the abstract
      - The LEF abstract that OpenROAD writes carries no antenna data: no
        ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin. The top's
@@ -656,9 +651,11 @@ following table.
      - The constraints take the mean arrival over all registers of a clock,
        not over the port registers alone. The difference between the two has
        not been measured.
-   * - Shift hold at the fast corner
-     - Base holds by +0.054 ns in ``shift`` at the fast corner, on the
-       register port's held write data (``reg_clk``) into a ``clk``
-       configuration register (run R24; ceded +0.047 ns). The margin
+   * - Hold at the fast corner
+     - Ceded holds by +0.028 ns and base by +0.046 ns at the fast corner,
+       in both modes, on input paths (``ret_buf[2]`` to
+       ``u_free_list.ret_seen_buf[2]`` and ``reg_wdata[7]`` to
+       ``u_reg_if.port_wdata[7]``, run R25) whose margin rests on the
+       minimum input delays of section 2. In ``shift`` the margin also
        assumes both clock pins driven from one tester source with matched
        arrival (section 9); any offset between them comes out of it.

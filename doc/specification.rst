@@ -677,9 +677,10 @@ and ``VSS!`` to ``VSS``. TopMetal2 is left to the top.
 
 The static drop must stay within 3% of the supply on each rail. Each rail is
 fed at the crossings of its TopMetal1 straps with the straps of the top on
-TopMetal2, at the pitch given in the integration notes, section 6. In run R24 the
-base revision dropped 0.759 mV on ``VDD`` and 0.699 mV on ``VSS`` (0.06%)
-at 62.7 mW, and the ceded revision 0.596 mV and 0.621 mV (0.05%) at 61.8 mW.
+TopMetal2, at the pitch given in the integration notes, section 6. In run R25
+the base revision dropped 0.676 mV on ``VDD`` and 1.12 mV on ``VSS`` (at most
+0.09%) at 62.2 mW, and the ceded revision 0.638 mV and 0.637 mV (0.05%) at
+61.4 mW.
 
 7. Timing budgets
 =================
@@ -770,7 +771,7 @@ clock because their test enable is ``scan_en``, and the reset synchronisers
 are bypassed by ``test_mode``. The BIST ports of the macros are tied off, and
 the memories are not tested through scan.
 
-As built in runs R15, R23 and R24, both revisions hold the 5,778 flops in chains of 723,
+As built in runs R15 and R23 to R25, both revisions hold the 5,778 flops in chains of 723,
 723 and six of 722 flops. Chain 5 holds 590 ``clk`` flops, the lockup latch
 and the 132 ``reg_clk`` flops. The project's shift simulation passed through
 all eight chains on both final netlists (803 shift cycles, no macro enabled).
