@@ -38,7 +38,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth floorplan scan pdn place cts route eco final views signoff check-floorplan ci-place ci clean
 .PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3 stage-3_4
-.PHONY: stage-4_1 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-5_7 stage-6_1 stage-6_2
+.PHONY: stage-4_1 stage-4_2 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-5_7 stage-6_1 stage-6_2
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -146,12 +146,17 @@ stage-4_1: stage-3_4
 
 cts: stage-4_1
 
+# An antenna diode beside each SRAM input and each gate on an SRAM output,
+# before any routing
+stage-4_2: stage-4_1
+	$(call run_stage,4_2_macro_diodes,flow/macro_diodes.tcl,$(BUILD)/4_1_cts.odb,,$(BUILD)/4_2_macro_diodes.odb)
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-stage-5_1: stage-4_1
-	$(call run_stage,5_1_grt,flow/global_route.tcl,$(BUILD)/4_1_cts.odb,,$(BUILD)/5_1_grt.odb)
+stage-5_1: stage-4_2
+	$(call run_stage,5_1_grt,flow/global_route.tcl,$(BUILD)/4_2_macro_diodes.odb,,$(BUILD)/5_1_grt.odb)
 
 stage-5_2: stage-5_1
 	$(call run_stage,5_2_drt,flow/detail_route.tcl,$(BUILD)/5_1_grt.odb,,$(BUILD)/5_2_drt.odb)
@@ -285,6 +290,34 @@ check-clock-bad:
 	else \
 	  echo "check-clock-bad: the check did not fail for the late leaf"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Own check: antenna ratios in the GDS, gates inside the SRAMs included
+# ----------------------------------------------------------------------------
+
+.PHONY: check-antenna check-antenna-bad
+
+# The strict copy of the kit's antenna deck on the final GDS (tests/antenna)
+ANTENNA_THREADS ?= 4
+check-antenna:
+	THREADS=$(ANTENNA_THREADS) tests/antenna/run.sh $(BUILD)/6_final.gds build/owncheck/antenna-$(VARIANT) \
+	  | tee build/owncheck/antenna-$(VARIANT).txt; exit $${PIPESTATUS[0]}
+
+# The same check on three inverters with long input wires: it must fail, on
+# the two wires that no diode joins by Metal2 and on no other
+check-antenna-bad:
+	@rm -rf build/owncheck/antenna-bad && mkdir -p build/owncheck/antenna-bad
+	klayout -b -r tests/antenna/make_cases.py -rd out=build/owncheck/antenna-bad/cases.gds
+	@if THREADS=2 tests/antenna/run.sh build/owncheck/antenna-bad/cases.gds build/owncheck/antenna-bad \
+	     > build/owncheck/antenna-bad/check.txt; then \
+	  cat build/owncheck/antenna-bad/check.txt; \
+	  echo "check-antenna-bad: the check passed the bad wires"; exit 1; \
+	fi; \
+	grep '^ANTENNA CHECK FAIL: [0-9]* markers over the limits' build/owncheck/antenna-bad/check.txt || \
+	  { cat build/owncheck/antenna-bad/check.txt; echo "check-antenna-bad: the check failed for another reason"; exit 1; }
+	THREADS=2 tests/antenna/run.sh build/owncheck/antenna-bad/cases.gds build/owncheck/antenna-bad --cases \
+	  | tail -n 2; exit $${PIPESTATUS[0]}
+	@echo "check-antenna-bad: the check failed on the bad wires, and on them only, as it must"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: both revisions to GDS, own checks and the signoff command
