@@ -38,7 +38,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth floorplan scan pdn place cts route eco final views signoff check-floorplan ci-place ci clean
 .PHONY: stage-2_1 stage-2_2 stage-2_3 stage-2_4 stage-2_5 stage-3_1 stage-3_2 stage-3_3 stage-3_4
-.PHONY: stage-4_1 stage-4_2 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-5_7 stage-6_1 stage-6_2
+.PHONY: stage-4_1 stage-4_2 stage-5_1 stage-5_2 stage-5_2c stage-5_3 stage-5_4 stage-5_5 stage-5_6 stage-5_7 stage-5_8 stage-6_1 stage-6_2
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -190,15 +190,20 @@ stage-5_6: stage-5_5
 stage-5_7: stage-5_6
 	$(call run_stage,5_7_eco_move,flow/eco_move.tcl,$(BUILD)/5_6_eco_setup.odb,flow/extract.tcl,$(BUILD)/5_7_eco_move.odb)
 
+# Diodes again where a repair left an SRAM pin or a gate on an SRAM output
+# without one
+stage-5_8: stage-5_7
+	$(call run_stage,5_8_macro_diodes,flow/macro_diodes.tcl,$(BUILD)/5_7_eco_move.odb,,$(BUILD)/5_8_macro_diodes.odb)
+
 route: stage-5_2
-eco: stage-5_7
+eco: stage-5_8
 
 # ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 
-stage-6_1: stage-5_7
-	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_7_eco_move.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
+stage-6_1: stage-5_8
+	$(call run_stage,6_final,flow/finish.tcl,$(BUILD)/5_8_macro_diodes.odb,flow/stream_gds.py flow/clock_report.tcl flow/extract.tcl,$(BUILD)/6_final.gds)
 
 # Hand-off views: LEF abstract, netlist, SDC, and SPEF and a timing model for
 # each corner, one session a corner.

@@ -20,22 +20,33 @@
 # layout deck's diode threshold (diode_min_area): each tie cell stands beside
 # the one SRAM pin it drives (detail_place.tcl), and its drain of 0.30 um2
 # (tielo) or 0.39 um2 (tiehi) joins the net there as a diode does. Every other
-# pin gets a diode of its own, set beside the pin and legalised. On a routed
-# database (an ECO) the changed nets are routed again.
+# pin gets a diode of its own, set beside the pin and legalised.
 #
-# The stage writes reports/macro_diodes.txt: the pins by kind, the diodes
-# added and how far legalisation took each from its pin.
+# Stage 4_2 runs this before routing. Stage 5_8 runs it again on the routed
+# database after the last ECO, since a repair can put a new driver ahead of
+# an SRAM pin and leave the diode on the old net: there it adds only what is
+# missing, and routes again, by ECO, the nets of every cell that it added or
+# that legalisation moved. With nothing missing it writes the database
+# unchanged.
+#
+# The stage writes reports/<stage>.txt: the pins by kind, the diodes added
+# and how far each stands from its pin.
 
 source flow/common.tcl
 source flow/settings.tcl
 
 read_db $::env(IN_DB)
-read_kit slow
+read_kit $cts_corners
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_parasitics_estimate
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
+set stage [file rootname [file tail $::env(OUT_DB)]]
 file mkdir $report_dir
+name_incremental_congestion_report $report_dir/congestion_incremental.rpt
 
 # A diode or driver this close to the pin (um, Manhattan distance between the
 # pin's centre and the cell's outline) protects it
@@ -135,70 +146,64 @@ proc protection {net point} {
 # Pins that need a diode
 # ----------------------------------------------------------------------------
 
-# Each entry: net, pin name, pin centre (um), kind
-set wanted {}
-array set count {input,diode 0 input,driver 0 input,new 0 sink,diode 0 sink,new 0}
-set macros 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  incr macros
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+# Each entry: net, pin name, pin centre (um), kind. Fills count() with the
+# pins by kind and protection.
+proc find_wanted {} {
+  global block antenna_diode macro_count count
+  array set count {input,diode 0 input,driver 0 input,new 0 sink,diode 0 sink,new 0}
+  set wanted {}
+  set macros 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
       continue
     }
-    set io [[$iterm getMTerm] getIoType]
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    set point [centre [$iterm getBBox]]
-    if {$io eq "INPUT"} {
-      set kind [protection $net $point]
-      if {$kind ne ""} {
-        incr count(input,$kind)
+    incr macros
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      lappend wanted [list $net $pin $point input]
-      incr count(input,new)
-    } elseif {$io eq "OUTPUT"} {
-      foreach sink [$net getITerms] {
-        set sink_inst [$sink getInst]
-        if {[$sink_inst getMaster] eq $master || [[$sink_inst getMaster] isBlock] || ![$sink isInputSignal]} {
+      set io [[$iterm getMTerm] getIoType]
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set point [centre [$iterm getBBox]]
+      if {$io eq "INPUT"} {
+        set kind [protection $net $point]
+        if {$kind ne ""} {
+          incr count(input,$kind)
           continue
         }
-        if {[[$sink_inst getMaster] getName] eq $antenna_diode} {
-          continue
+        lappend wanted [list $net $pin $point input]
+        incr count(input,new)
+      } elseif {$io eq "OUTPUT"} {
+        foreach sink [$net getITerms] {
+          set sink_inst [$sink getInst]
+          if {[[$sink_inst getMaster] isBlock] || ![$sink isInputSignal]} {
+            continue
+          }
+          if {[[$sink_inst getMaster] getName] eq $antenna_diode} {
+            continue
+          }
+          set sink_point [centre [$sink getBBox]]
+          if {[protection $net $sink_point] eq "diode"} {
+            incr count(sink,diode)
+            continue
+          }
+          lappend wanted [list $net [$sink_inst getName]/[[$sink getMTerm] getName] $sink_point sink]
+          incr count(sink,new)
         }
-        set sink_point [centre [$sink getBBox]]
-        if {[protection $net $sink_point] eq "diode"} {
-          incr count(sink,diode)
-          continue
-        }
-        lappend wanted [list $net [$sink_inst getName]/[[$sink getMTerm] getName] $sink_point sink]
-        incr count(sink,new)
       }
     }
   }
-}
-if {$macros != $macro_count} {
-  error "macro_diodes: $macros macros found, $macro_count expected"
-}
-
-# ----------------------------------------------------------------------------
-# Diodes
-# ----------------------------------------------------------------------------
-
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
+  if {$macros != $macro_count} {
+    error "macro_diodes: $macros macros found, $macro_count expected"
   }
+  return $wanted
 }
-if {$routed && [llength $wanted] > 0} {
-  global_route -start_incremental
-}
+
+# ----------------------------------------------------------------------------
+# Diode sites
+# ----------------------------------------------------------------------------
 
 # Names continue after the highest number that an earlier run of this stage
 # left
@@ -226,6 +231,57 @@ foreach row [$block getRows] {
 set rows [lsort -real -index 2 $rows]
 # Occupied sites by row name
 array set taken {}
+proc mark_taken {inst} {
+  global rows taken site_width
+  lassign [$inst getLocation] ix iy
+  set width [[$inst getMaster] getWidth]
+  foreach entry $rows {
+    lassign $entry row x0 y0 x1 y1
+    if {$y0 == $iy && $ix >= $x0 && $ix < $x1} {
+      set first [expr {($ix - $x0) / $site_width}]
+      set sites [expr {int(ceil(double($width) / $site_width))}]
+      for {set k 0} {$k < $sites} {incr k} {
+        set taken([$row getName],[expr {$first + $k}]) 1
+      }
+      return
+    }
+  }
+}
+
+# The cells on the SRAMs' signal nets, drivers, tie cells and capture cells,
+# stay where they are: their sites are taken, and they are fixed while the
+# placer legalises, so that a tie cell or a gate does not leave the reach of
+# the SRAM pin or of the diode beside it. The diodes already there are taken
+# too.
+set kept {}
+set kept_names [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock] || [dict exists $kept_names [$cell getName]]} {
+        continue
+      }
+      dict set kept_names [$cell getName] 1
+      lappend kept [list $cell [$cell getPlacementStatus]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $antenna_diode && ![dict exists $kept_names [$inst getName]]} {
+    lappend kept [list $inst [$inst getPlacementStatus]]
+  }
+}
+foreach entry $kept {
+  mark_taken [lindex $entry 0]
+}
 
 proc free_site {row_entry x} {
   global taken site_width diode_sites search_sites
@@ -257,10 +313,9 @@ proc free_site {row_entry x} {
   return ""
 }
 
-set added {}
-set changed {}
-foreach item $wanted {
-  lassign $item net pin point kind
+# A diode, fixed on the free site nearest the pin at point
+proc place_diode {net pin point} {
+  global rows dbu diode_sites site_width taken next block diode_master diode_mterm
   lassign $point px py
   set px_dbu [expr {$px * $dbu}]
   set py_dbu [expr {$py * $dbu}]
@@ -286,43 +341,172 @@ foreach item $wanted {
   if {$best eq ""} {
     error "macro_diodes: no free site for the diode of $pin"
   }
+  global diode_reach
+  if {$best_distance / $dbu > $diode_reach} {
+    puts [format "\[WARNING\] macro_diodes: the nearest free site for the diode of %s is %.2f um away" \
+            $pin [expr {$best_distance / $dbu}]]
+  }
   lassign $best entry site lx
   lassign $entry row x0 y0 x1 y1
   for {set k 0} {$k < $diode_sites} {incr k} {
     set taken([$row getName],[expr {$site + $k}]) 1
   }
-  set name macro_diode_$next
+  set inst [odb::dbInst_create $block $diode_master macro_diode_$next]
   incr next
-  set inst [odb::dbInst_create $block $diode_master $name]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {int($lx)}] $y0
   $inst setPlacementStatus FIRM
   [$inst findITerm $diode_mterm] connect $net
-  lappend added [list $inst $pin $point $kind]
-  lappend changed $net
+  return $inst
 }
-global_connect
-detailed_placement
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# A round adds the diodes that the pins lack; another round follows only if
+# legalisation left a pin without protection, up to diode_rounds rounds. A
+# pin whose diode stands beyond the reach, where the rows in front of a dense
+# pin group are full, keeps that diode, is listed with a warning and counted
+# in the report.
+set diode_rounds 4
+set added {}
+set round_counts {}
+set round 0
+# A pin whose diode found no free site within the reach gets no second one
+set given [dict create]
+while {1} {
+  array set new_count {input 0 sink 0}
+  set wanted [find_wanted]
+  if {$round == 0} {
+    array set first_count [array get count]
+  }
+  if {[llength $wanted] == 0} {
+    break
+  }
+  incr round
+  set names {}
+  foreach item [lrange $wanted 0 9] {
+    lappend names [lindex $item 1]
+  }
+  puts "macro_diodes: round $round, [llength $wanted] pins without a diode or driver: $names[expr {[llength $wanted] > 10 ? { ...} : {}}]"
+  if {$round > $diode_rounds} {
+    error "macro_diodes: [llength $wanted] pins still without a diode after $diode_rounds rounds"
+  }
+  if {$round == 1 && $routed} {
+    foreach inst [$block getInsts] {
+      set before([$inst getName]) [list {*}[$inst getOrigin] [$inst getOrient]]
+    }
+    global_route -start_incremental
+  }
+  foreach item $wanted {
+    lassign $item net pin point kind
+    if {[dict exists $given $pin]} {
+      continue
+    }
+    dict set given $pin 1
+    lappend added [list [place_diode $net $pin $point] $pin $point $kind]
+    incr new_count($kind)
+  }
+  if {$new_count(input) + $new_count(sink) == 0} {
+    break
+  }
+  lappend round_counts [list $round $new_count(input) $new_count(sink)]
+  global_connect
+  foreach entry $kept {
+    [lindex $entry 0] setPlacementStatus FIRM
+  }
+  detailed_placement
+  foreach entry $kept {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
 foreach item $added {
   [lindex $item 0] setPlacementStatus PLACED
 }
 check_placement -verbose
+set unreached [llength [find_wanted]]
 
-if {$routed && [llength $wanted] > 0} {
-  foreach net [lsort -unique $changed] {
+# The router can refuse a pin that it finds no access to (DRT-1010,
+# DRT-1231) on a net that the ECO did not touch; that net's wires are
+# removed and the route runs again, five times at most (as in eco_setup.tcl).
+proc route_again {options} {
+  global block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set failed [catch {tee -quiet -variable route_log [list detailed_route {*}$options]} message]
+    if {!$failed} {
+      puts -nonewline $route_log
+      return
+    }
+    puts -nonewline [regsub -all -line {^\[ERROR (DRT-1010|DRT-1231)\]} $route_log {macro_diodes: router refused (\1):}]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {(?:DRT-1010|DRT-1231)\].* net (\S+)} "$route_log\n$message"] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error "detailed_route stopped: $message"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "macro_diodes: attempt $attempt stopped on [llength $names] nets, their wires removed: $names"
+  }
+  error "detailed_route stopped five times"
+}
+
+if {$routed && [llength $added] > 0} {
+  set touched [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list {*}[$inst getOrigin] [$inst getOrient]]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_macro_diodes.rpt
-  name_incremental_congestion_report $report_dir/congestion_overflow_macro_diodes.rpt
-  set route_report $report_dir/drt_violations_macro_diodes.rpt
-  detailed_route -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $route_report
-  set violations 0
-  if {[file exists $route_report]} {
-    set violations [regexp -all -line {^\s*violation type:} [exec cat $route_report]]
+  puts "macro_diodes: $moved instances new or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_overflow_$stage.rpt
+  name_incremental_congestion_report $report_dir/congestion_overflow_$stage.rpt
+  set route_report $report_dir/drt_violations_$stage.rpt
+  set options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $route_report]
+  file delete -force $route_report
+  route_again $options
+  set antenna_rounds 0
+  while {[check_antennas -report_file $report_dir/antenna_$stage.rpt] > 0 && $antenna_rounds < $antenna_iterations} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    global_connect
+    route_again $options
+    incr antenna_rounds
   }
-  set antenna_nets [check_antennas -report_file $report_dir/antenna_macro_diodes.rpt]
+  if {![file exists $route_report]} {
+    error "macro_diodes: no router report"
+  }
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $route_report]]
+  set antenna_nets [check_antennas -report_file $report_dir/antenna_$stage.rpt]
   puts "macro_diodes: DRT violations=$violations antenna_nets=$antenna_nets"
   if {$violations > 0 || $antenna_nets > 0} {
     puts "\[WARNING\] macro_diodes: $violations routing violations and $antenna_nets antenna nets left"
@@ -348,23 +532,28 @@ foreach item $added {
   }
 }
 
-set out [open $report_dir/macro_diodes.txt w]
-puts $out "Antenna diodes at the SRAM pins (macro_diodes.tcl), [expr {$routed ? {routed database} : {before routing}}]"
-puts $out [format "%-52s %6d" "SRAM input pins with a diode within $diode_reach um already" $count(input,diode)]
-puts $out [format "%-52s %6d" "SRAM input pins with a driver within $diode_reach um" $count(input,driver)]
-puts $out [format "%-52s %6d" "SRAM input pins given a diode" $count(input,new)]
-puts $out [format "%-52s %6d" "gates on SRAM outputs with a diode within $diode_reach um" $count(sink,diode)]
-puts $out [format "%-52s %6d" "gates on SRAM outputs given a diode" $count(sink,new)]
-puts $out [format "%-52s %6.2f" "farthest new diode from its pin (um)" $far]
-puts $out "farthest pin: [expr {$far_pin eq {} ? {none} : $far_pin}]"
-puts $out [format "%-52s %6d" "new diodes farther than $diode_reach um from the pin" $beyond]
+set out [open $report_dir/$stage.txt w]
+puts $out "Antenna diodes at the SRAM pins (macro_diodes.tcl, stage $stage), [expr {$routed ? {routed database} : {before routing}}]"
+puts $out "On entry:"
+puts $out [format "  %-52s %6d" "SRAM input pins with a diode within $diode_reach um" $first_count(input,diode)]
+puts $out [format "  %-52s %6d" "SRAM input pins with a driver within $diode_reach um" $first_count(input,driver)]
+puts $out [format "  %-52s %6d" "SRAM input pins without either" $first_count(input,new)]
+puts $out [format "  %-52s %6d" "gates on SRAM outputs with a diode within $diode_reach um" $first_count(sink,diode)]
+puts $out [format "  %-52s %6d" "gates on SRAM outputs without one" $first_count(sink,new)]
+foreach entry $round_counts {
+  lassign $entry r inputs sinks
+  puts $out [format "Round %d: %d diodes at SRAM inputs, %d at gates on SRAM outputs" $r $inputs $sinks]
+}
+puts $out "On exit:"
+puts $out [format "  %-52s %6d" "SRAM input pins with a diode within $diode_reach um" $count(input,diode)]
+puts $out [format "  %-52s %6d" "SRAM input pins with a driver within $diode_reach um" $count(input,driver)]
+puts $out [format "  %-52s %6d" "gates on SRAM outputs with a diode within $diode_reach um" $count(sink,diode)]
+puts $out [format "  %-52s %6d" "diodes added" [llength $added]]
+puts $out [format "  %-52s %6.2f" "farthest added diode from its pin (um)" $far]
+puts $out "  farthest pin: [expr {$far_pin eq {} ? {none} : $far_pin}]"
+puts $out [format "  %-52s %6d" "added diodes farther than $diode_reach um from the pin" $beyond]
+puts $out [format "  %-52s %6d" "pins with no diode or driver within $diode_reach um" $unreached]
 close $out
-puts [exec cat $report_dir/macro_diodes.txt]
+puts [exec cat $report_dir/$stage.txt]
 
 write_db $::env(OUT_DB)
-
-# A diode that legalisation took beyond the reach protects its pin no better
-# than the routed net would
-if {$beyond > 0} {
-  puts "\[ERROR\] macro_diodes: $beyond new diodes stand farther than $diode_reach um from their pin"
-}
