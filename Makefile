@@ -305,6 +305,7 @@ check-clock-bad:
 # The strict copy of the kit's antenna deck on the final GDS (tests/antenna)
 ANTENNA_THREADS ?= 4
 check-antenna:
+	@mkdir -p build/owncheck
 	THREADS=$(ANTENNA_THREADS) tests/antenna/run.sh $(BUILD)/6_final.gds build/owncheck/antenna-$(VARIANT) \
 	  | tee build/owncheck/antenna-$(VARIANT).txt; exit $${PIPESTATUS[0]}
 

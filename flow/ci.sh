@@ -42,6 +42,11 @@ step function verdict build/ci/function.log signoff/aqm.toml \
     --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
+# The antenna check on its bad input: three inverters with long input wires
+# ----------------------------------------------------------------------------
+step antenna-bad make check-antenna-bad
+
+# ----------------------------------------------------------------------------
 # Flow through global placement of the base outline, with its checks
 # ----------------------------------------------------------------------------
 step place make ci-place VARIANT=base THREADS="$threads"

@@ -12,7 +12,8 @@
 # (BUILD/signoff/aqm-REVISION/report.json), the verdict line in
 # BUILD/logs/signoff-REVISION.log, the stage times (BUILD/REVISION/reports/
 # runtimes.txt), the report of global-route against extracted slack
-# (correlation.txt) and the hand-off manifest, and from SIGNOFF_LOG, the
+# (correlation.txt), the strict antenna check's output (BUILD/logs/
+# antenna-REVISION.log) and the hand-off manifest, and from SIGNOFF_LOG, the
 # output of make signoff, the own checks' results, the clock check lines and
 # the wall time. A file or section that is missing is written as MISSING and
 # makes the script exit 1, so that a record is never silently short.
@@ -111,6 +112,18 @@ def revision(build, name):
     if correlation is not None:
         out("correlation: " + correlation.strip().splitlines()[-1])
         out()
+    # The strict antenna deck's verdict on the GDS (make check-antenna), with
+    # every marker it listed
+    antenna = read(os.path.join(build, "logs", f"antenna-{name}.log"))
+    if antenna is not None:
+        lines = [l for l in antenna.splitlines() if l.startswith("ANTENNA ")]
+        if not any(l.startswith("ANTENNA CHECK ") for l in lines):
+            missing.append(f"antenna verdict of aqm-{name}")
+            lines.append("ANTENNA CHECK verdict: MISSING")
+        out("antenna check (strict deck):")
+        for line in lines:
+            out(f"  {line}")
+        out()
     manifest = read(os.path.join(build, "handoff", name, "MANIFEST.txt"))
     if manifest is not None:
         out("hand-off manifest:")
@@ -131,7 +144,8 @@ def main():
         log = read(sys.argv[4]) or ""
         out("## make signoff")
         out()
-        keep = re.compile(r"^(signoff: |CLOCK |TIMING |SCAN PASS|SCAN FAIL|PINS |REVISION |XCHECK |HANDOFF|handoff |check_floorplan: |FAIL  |[a-z-]+-bad: |check-)")
+        keep = re.compile(r"^(signoff: |CLOCK |TIMING |SCAN PASS|SCAN FAIL|PINS |REVISION |XCHECK |HANDOFF|handoff "
+                          r"|check_floorplan: |FAIL  |[a-z-]+-bad: |check-|ANTENNA )")
         for line in log.splitlines():
             if keep.match(line):
                 out(line)

@@ -243,15 +243,17 @@ set top_only_layer           TopMetal2
 # edge; with 0.5 and 0.35 it routed without overflow, but each buffer of the
 # repair that follows rerouted through rounds of overflow removal, and the
 # stage had not ended after 25 minutes. With 0.4 and 0.3 the whole stage took
-# 11 minutes (run R10). Metal2 is kept at 0.3 since run R25: the SRAMs'
-# address, control and BIST pins sit on Metal2 along the pin edge, where
-# Metal4 is blocked in the gap, and with 0.4 the netlist of commit 0f36122
-# kept one overflow after 50 rounds in the tile row across row B's pin edge
-# (1231.2 to 1238.4 um, ceded, capacity 7 for 8 nets at the pins of
-# u_sched1). Trial G25 on that clock-tree database: with 0.35 the route
-# ended clean after 27 rounds, with 0.3 after 9; lowering Metal4 to 0.10 or
-# 0.05 left the overflow in the same tile row.
-set grt_layer_adjustments    {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# 11 minutes (run R10). The binding tiles are those across row B's pin edge
+# (1231.2 to 1238.4 um): the SRAMs' address, control and BIST pins sit on
+# Metal2 there, Metal4 is blocked in the gap, and the rows in front of the
+# pins are full. With Metal2 at 0.4 the netlist of commit 0f36122 kept one
+# overflow there after 50 rounds (ceded, capacity 7 for 8 nets at the pins of
+# u_sched1), and 0.3 cleared it in 9 (trial G25). With the antenna diodes of
+# stage 4_2 in the first rows in front of the pins, 0.3 kept one overflow
+# after 50 rounds in the same tile row (ceded, 1116.0 to 1123.2 um, capacity
+# 8 for 9 nets) in the route after the first repair, and 0.25 cleared it in
+# 9 (trial D26, ceded's stage 5_1 on its stage 4_2 database).
+set grt_layer_adjustments    {Metal2 0.25 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set grt_iterations           50
 
 # Setup margin of the repair on global-route wires. At the worst 100

@@ -80,6 +80,7 @@ step xcheck-bad make xcheck-bad
 # few minutes), one beside another sign-off takes $jobs, and the one that
 # starts when nothing else runs takes 11 (last_jobs).
 early_jobs=${SIGNOFF_EARLY_JOBS:-4}
+antenna_jobs=${ANTENNA_JOBS:-2}
 last_jobs=${SIGNOFF_LAST_JOBS:-11}
 declare -A build_of
 for variant in $variants; do
@@ -116,6 +117,9 @@ while [ "$left" -gt 0 ]; do
     echo "signoff: ---- signoff-$variant at -j $cores"
     background "signoff-$variant" signoff run signoff/aqm.toml -D variant="$variant" -j "$cores" \
         "${release_flag[@]}" --out "build/signoff/aqm-$variant"
+    # The strict antenna deck takes about half an hour a revision, on its own
+    # threads beside the sign-off
+    background "antenna-$variant" make VARIANT="$variant" check-antenna ANTENNA_THREADS="$antenna_jobs"
     step "floorplan-$variant" make VARIANT="$variant" check-floorplan
     step "scan-sim-$variant" make VARIANT="$variant" scan-sim
     step "clock-$variant" make VARIANT="$variant" check-clock
@@ -132,15 +136,18 @@ step scan-sim-bad make VARIANT=base scan-sim-bad
 step clock-bad make VARIANT=base check-clock-bad
 step pins-bad make VARIANT=base check-pins-bad
 step handoff-bad make VARIANT=base check-handoff-bad
+step antenna-bad make check-antenna-bad
 
 started_signoffs=()
 for variant in $variants; do
-    if [ -n "${pids[signoff-$variant]:-}" ]; then
-        started_signoffs+=("signoff-$variant")
-    else
-        results+=("signoff-$variant FAIL")
-        failed=1
-    fi
+    for job in signoff antenna; do
+        if [ -n "${pids[$job-$variant]:-}" ]; then
+            started_signoffs+=("$job-$variant")
+        else
+            results+=("$job-$variant FAIL")
+            failed=1
+        fi
+    done
 done
 collect "${started_signoffs[@]}"
 
