@@ -306,7 +306,8 @@ check-clock-bad:
 ANTENNA_THREADS ?= 4
 check-antenna:
 	@mkdir -p build/owncheck
-	THREADS=$(ANTENNA_THREADS) tests/antenna/run.sh $(BUILD)/6_final.gds build/owncheck/antenna-$(VARIANT) \
+	THREADS=$(ANTENNA_THREADS) ODB=$(BUILD)/6_final.odb \
+	  tests/antenna/run.sh $(BUILD)/6_final.gds build/owncheck/antenna-$(VARIANT) \
 	  | tee build/owncheck/antenna-$(VARIANT).txt; exit $${PIPESTATUS[0]}
 
 # The same check on three inverters with long input wires: it must fail, on

@@ -15,7 +15,8 @@
 #   3. a layer's ratio counts 0 where a diode above 0.16 um2 is joined by then.
 # The copy runs from OUT_DIR, with script_dir pointed at the kit's deck
 # folder for its rule values. Verdict: tests/antenna/check.py. THREADS sets
-# KLayout's threads (default 4).
+# KLayout's threads (default 4). With ODB set to the layout's database, each
+# marker is named by its cell and input nets (tests/antenna/name_markers.tcl).
 set -euo pipefail
 
 gds=${1:?usage: run.sh GDS OUT_DIR [--cases]}
@@ -65,4 +66,23 @@ echo "ANTENNA deck ran in $seconds s on $gds (top $top, $threads threads)"
 
 args=()
 [ "$mode" = "--cases" ] && args=(--cases)
-python3 "$here/check.py" "$out/antenna.lyrdb" "${args[@]}"
+status=0
+python3 "$here/check.py" "$out/antenna.lyrdb" "${args[@]}" > "$out/antenna.txt" || status=$?
+cat "$out/antenna.txt"
+
+# With ODB set, the cell and input nets under each marker
+if [ -n "${ODB:-}" ]; then
+    sed -n -E 's/^ANTENNA Ant[^ ]* cell [^ ]* gate at \(([-0-9.]+), ([-0-9.]+)\) \(([-0-9.]+), ([-0-9.]+)\).*/\1 \2 \3 \4/p' \
+        "$out/antenna.txt" | sort -u > "$out/markers.txt"
+    if [ -s "$out/markers.txt" ]; then
+        ODB="$ODB" MARKERS="$out/markers.txt" openroad -no_init -exit "$here/name_markers.tcl" \
+            > "$out/name_markers.log" 2>&1 || true
+        grep '^ANTENNA-NAME' "$out/name_markers.log" || true
+        if ! grep -q '^ANTENNA-NAME (' "$out/name_markers.log" || grep -q '^ANTENNA-NAME FAIL' "$out/name_markers.log"; then
+            tail -n 5 "$out/name_markers.log"
+            echo "ANTENNA CHECK FAIL: the markers could not be named from $ODB"
+            status=1
+        fi
+    fi
+fi
+exit $status
