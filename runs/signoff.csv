@@ -18,16 +18,16 @@ aqm-base,wire_length_um,3.71141e+06
 aqm-ceded,bench_delivery_cycles_per_packet,7.978
 aqm-ceded,bench_delivery_latency_cycles,6
 aqm-ceded,bench_enqueue_cycles_per_packet,5.165
-aqm-ceded,cell_area_um2,800620
+aqm-ceded,cell_area_um2,808016
 aqm-ceded,core_area_um2,5.56643e+06
 aqm-ceded,die_area_um2,5.77569e+06
 aqm-ceded,excepted_endpoints,3852
 aqm-ceded,exceptions,11
-aqm-ceded,hold_slack_ns,0.028357
+aqm-ceded,hold_slack_ns,0.052904
 aqm-ceded,max_delays_ns,8.5
 aqm-ceded,period_ns,8.571
-aqm-ceded,power_mw,61.386
-aqm-ceded,setup_slack_ns,0.182441
+aqm-ceded,power_mw,61.4049
+aqm-ceded,setup_slack_ns,0.114888
 aqm-ceded,synth_cells,30191
 aqm-ceded,timed_endpoints,35726
-aqm-ceded,wire_length_um,3.51189e+06
+aqm-ceded,wire_length_um,3.5137e+06
