@@ -14,10 +14,10 @@ west edge. It is delivered in two outline revisions, ``base`` and ``ceded``
 (section 5). The ports and their behaviour are defined in the interface
 specification, and the design behind them in the design specification.
 
-Measured figures in these notes come from run R25 (release 1.5), which laid
+Measured figures in these notes come from run R26 (release 1.6), which laid
 out both revisions from one synthesised netlist of the RTL as it stands, from
-an empty build folder, and signed them off with ``make signoff RELEASE=1`` on
-commit c375592. A figure from another run names it.
+an empty build folder, and signed them off on commit 67cca53, where R26 is
+named; a figure from another run names that run.
 The release verdicts are in the README.
 
 1. Connections
@@ -192,23 +192,23 @@ those of the kit: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 
 The insertion delays measured by the project's clock check
 (``make check-clock``) on the final database of each revision with extracted
-wires in run R25 are listed in the following table.
+wires in run R26 are listed in the following table.
 
 =========  ====  =========  =======  =======  =======  ========
 Revision   Run   Clock      Corner   Min ns   Max ns   Skew ns
 =========  ====  =========  =======  =======  =======  ========
-base       R25   clk        slow     1.768    2.194    0.426
-base       R25   clk        typ      1.123    1.443    0.320
-base       R25   clk        fast     0.763    1.009    0.246
-base       R25   reg_clk    slow     2.116    2.177    0.061
-base       R25   reg_clk    typ      1.322    1.363    0.041
-base       R25   reg_clk    fast     0.899    0.929    0.029
-ceded      R25   clk        slow     1.737    2.147    0.410
-ceded      R25   clk        typ      1.107    1.391    0.283
-ceded      R25   clk        fast     0.757    0.951    0.193
-ceded      R25   reg_clk    slow     2.109    2.190    0.080
-ceded      R25   reg_clk    typ      1.315    1.365    0.050
-ceded      R25   reg_clk    fast     0.891    0.923    0.032
+base       R26   clk        slow     1.787    2.193    0.405
+base       R26   clk        typ      1.133    1.435    0.301
+base       R26   clk        fast     0.769    0.997    0.228
+base       R26   reg_clk    slow     2.109    2.169    0.060
+base       R26   reg_clk    typ      1.316    1.358    0.041
+base       R26   reg_clk    fast     0.895    0.926    0.031
+ceded      R26   clk        slow     1.731    2.127    0.396
+ceded      R26   clk        typ      1.104    1.383    0.278
+ceded      R26   clk        fast     0.755    0.949    0.194
+ceded      R26   reg_clk    slow     2.092    2.177    0.084
+ceded      R26   reg_clk    typ      1.306    1.361    0.055
+ceded      R26   reg_clk    fast     0.886    0.924    0.038
 =========  ====  =========  =======  =======  =======  ========
 
 The top plans its clock tree with 3.0 ns for this block. For the final tree
@@ -333,18 +333,18 @@ the following table.
        die outline. ``make pin-tables`` rewrites the tables from the final
        databases.
      - passed on both revisions, 316 pins each, on the tables written from
-       R25's databases (R25)
+       R25's databases (R25, R26)
    * - ``make check-revision``
      - The placed databases of both revisions. The 16 macros keep their
        position and orientation, and the north, south and west pins their
        position. Every east pin moves in by exactly the strip width of the
        outline report at the same height, so the east pins keep their order
        and spacing, and each lies on the east edge of the ceded die.
-     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23 to R25)
+     - passed, 16 macros, 316 pins, 85 east pins moved (R15, R23 to R26)
    * - ``make check-floorplan``
      - Among its 13 items, no north, south or west pin in the strip, and the
        pin count of each edge.
-     - passed, both revisions (R15, R23 to R25)
+     - passed, both revisions (R15, R23 to R26)
 
 Each comparison has a damaged input on which it must fail.
 ``make check-pins-bad`` swaps two east pins in a copy of a table, and
@@ -395,8 +395,8 @@ table.
 =========  ====  ======================  ======================  =============
 Revision   Run   VDD                     VSS                     Power
 =========  ====  ======================  ======================  =============
-base       R25   0.056% (0.676 mV)       0.093% (1.12 mV)        62.22 mW
-ceded      R25   0.053% (0.638 mV)       0.053% (0.637 mV)       61.39 mW
+base       R26   0.044% (0.529 mV)       0.093% (1.12 mV)        62.31 mW
+ceded      R26   0.053% (0.637 mV)       0.055% (0.659 mV)       61.40 mW
 =========  ====  ======================  ======================  =============
 
 The power is the sign-off's figure for the workload bench run at the typical
@@ -420,6 +420,18 @@ west edges (105 pins) and on Metal4 on the north and south edges (211 pins).
 strap. Because the obstructions also cover the pin layers, the top reaches
 each signal pin from outside the outline at its edge. The floorplan check
 found no shape on TopMetal2 in either revision (run R15).
+
+Inside the block, each SRAM input has an antenna diode (``sg13g2_antennanp``)
+or its own tie cell or driver within 20 um of the pin, and each gate that an
+SRAM output drives has a diode beside it (flow stages 4_2 and 5_8). In base
+of run R26, 1,071 SRAM inputs have a diode within 20 um, 3,397 a tie cell or
+driver, and 12 a diode 20 to 29.6 um away, where the rows in front of the
+pins are full; all 484 gates on SRAM outputs have a diode. The final GDS
+of each revision passes ``make check-antenna``: a copy of the kit's antenna
+deck that counts a diode or a driver's drain only from the metal layer that
+joins it to the gate, with the metal and the gates inside the SRAMs counted.
+It lets a cumulative ratio up to 220 stand against the limit of 200; in run
+R26 ceded has two such nets (up to 200.6) and base two (up to 200.3).
 
 8. Hand-off views
 =================
@@ -501,7 +513,7 @@ within 0.10 ns. ``make signoff`` builds and reads back the folders of both
 revisions. ``make VARIANT=base check-handoff-bad`` runs the check on a copy
 with the typical Liberty model cut in half, on which it must fail.
 
-In runs R15, R19 and R21 to R25 both folders passed the check. The
+In runs R15, R19 and R21 to R26 both folders passed the check. The
 differences between the model and the routed database (model less routed
 setup slack, in ns; run R25) are listed in
 the following table. The routed figures without derates are those of the
@@ -553,7 +565,7 @@ File                base        ceded
 The block has full scan in 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the west edge. The 5,778 flops are split over the
 chains as listed in the following table, with the same lengths in both
-revisions (runs R15 and R23 to R25).
+revisions (runs R15 and R23 to R26).
 
 ==================  ===========  ==============================================
 Chains              Flops each   Content
@@ -577,7 +589,7 @@ must bring both to the pins from one tester source with matched arrival. An
 offset between them at the pins comes out of the hold margin of the paths
 between the two clocks. The project's scan shift simulation passed through
 all eight chains on the final netlists of both revisions, 803 shift cycles
-with no SRAM enabled (runs R15 and R23 to R25).
+with no SRAM enabled (runs R15 and R23 to R26).
 
 In ``test_mode`` the reset synchronisers are bypassed, so that ``rst_n`` and
 ``reg_rst_n`` act directly from the tester. During shift both ports of each
@@ -620,13 +632,13 @@ following table.
        -55 C, against -40 C for the standard cells. No path behind the port
        budgets of section 2 passes through an SRAM, since each port meets a
        flop.
-   * - Ceded setup
-     - Run R25 meets setup at the slow corner in ceded by +0.182 ns after
-       the setup ECO. Its repair rounds ended at -0.120 ns on one endpoint,
-       behind a run of 50 buffers that they had strung after
-       ``u_dequeue.rd2_pkt[0]``. Stage 5_6 removed it with five shorter runs
-       (61 buffers) and stage 5_7 moved 6 buffers next to their drivers.
-       Base met setup by +0.116 ns without the ECO stages changing it.
+   * - Setup after the ECO stages
+     - Run R26 meets setup at the slow corner in ceded by +0.115 ns after
+       the setup ECO: its repair rounds ended at -0.067 ns, stage 5_6 reached
+       +0.016 ns and stage 5_7 +0.153 ns. Base meets setup by +0.015 ns: its
+       repair rounds ended at +0.148 ns, and stage 5_8, which adds the antenna
+       diodes that the repairs left out and routes the touched nets again,
+       cost it about 0.11 ns (section 7).
    * - Antenna data of the abstract
      - The LEF abstract that OpenROAD writes carries no antenna data: no
        ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin. The top's
@@ -641,8 +653,10 @@ following table.
        output is driven by an ``sg13g2_buf_1`` (diffusion 0.709 um2). The
        top places an antenna diode (``sg13g2_antennanp``) beside each input
        pin of the block, or checks the nets that cross the block's edge in the
-       merged stream with the kit's antenna deck. The block's own antenna
-       check (stage 5_2) covers its wires only up to its pins.
+       merged stream with an antenna deck that counts a diode or driver only
+       from the metal that joins it, as ``make check-antenna`` does inside
+       the block (section 7). The block's own checks cover its wires only up
+       to its pins.
    * - Power grid
      - Only static drop was analysed, with the TopMetal2 straps at the
        positions of section 6. Other offsets at the same pitch, dynamic drop
@@ -652,10 +666,12 @@ following table.
        not over the port registers alone. The difference between the two has
        not been measured.
    * - Hold at the fast corner
-     - Ceded holds by +0.028 ns and base by +0.046 ns at the fast corner,
-       in both modes, on input paths (``ret_buf[2]`` to
-       ``u_free_list.ret_seen_buf[2]`` and ``reg_wdata[7]`` to
-       ``u_reg_if.port_wdata[7]``, run R25) whose margin rests on the
-       minimum input delays of section 2. In ``shift`` the margin also
-       assumes both clock pins driven from one tester source with matched
-       arrival (section 9); any offset between them comes out of it.
+     - Base holds by +0.003 ns at the fast corner in ``func``, on the path
+       ``read_codel_low[3]`` to ``u_flow_update.u_codel0.u_macro/B_DIN[3]``
+       (run R26), after stage 5_8 had taken it from +0.053 ns in the flow's
+       extraction; ceded holds by +0.053 ns. In ``shift`` both hold by
+       +0.052 and +0.054 ns on input paths (``reg_wdata[7]`` and
+       ``reg_wdata[23]`` to ``u_reg_if.port_wdata``) whose margin rests on
+       the minimum input delays of section 2, and on both clock pins driven
+       from one tester source with matched arrival (section 9); any offset
+       between them comes out of it.

@@ -116,7 +116,7 @@ def revision(build, name):
     # every marker it listed
     antenna = read(os.path.join(build, "logs", f"antenna-{name}.log"))
     if antenna is not None:
-        lines = [l for l in antenna.splitlines() if l.startswith("ANTENNA ")]
+        lines = [l for l in antenna.splitlines() if l.startswith(("ANTENNA ", "ANTENNA-NAME "))]
         if not any(l.startswith("ANTENNA CHECK ") for l in lines):
             missing.append(f"antenna verdict of aqm-{name}")
             lines.append("ANTENNA CHECK verdict: MISSING")

@@ -52,10 +52,14 @@ R24  ceded, same build                   routed     +0.120    0.0       +0.047  
 R25  ceded, 0f36122, stopped in 5_1      groute     ..        ..        ..         1         ..     ..
 R25  base, 9cb1338 and 055a1fc           routed     +0.116    0.0       +0.046     0         0      804,804 cells
 R25  ceded, same build                   routed     +0.182    0.0       +0.028     0         0      800,620 cells
+R26  A26 ceded, 9ec22e4, Metal2 0.3      groute     ..        ..        ..         1         ..     ..
+R26  A26 base, 9ec22e4, flow's figures   routed     +0.113    0.0       +0.037     0         ..     ..
+R26  base, SRAM diodes, eae49b2          routed     +0.015    0.0       +0.003     0         0      815,243 cells
+R26  ceded, same build                   routed     +0.115    0.0       +0.053     0         0      808,016 cells
 ===  ==================================  =========  ========  ========  =========  ========  =====  =================
 
 Each run has a record in this folder whose name starts with its number
 (R14 is in R13's record). R13 base and R14 base figures are the flow's own
-extraction, not sign-off. R15's stage times are in its record. R16 and R17 reused the stages before 5_6 by their content keys (base's databases are R15's); their record is r16_r17_release.rst. R19 reused R17's stages and built stage 5_7 onward (base unchanged, R15's database); R18, a clean build stopped after 50 minutes, gave no figure; R20 judged R19's build again and timed out in gate-level simulation; R21 rebuilt stage 5_6 onward on R20's stages; their record is r19_r21_release.rst. R22 built commit 385fa33 from an empty build folder and wrote the databases of R15 and R21; probe P22 (the unchanged stage 5_1 with time stamps) and trials E22a to E22c, copies of stage 5_1 on R21's clock-tree databases that ran beside it and stopped at global route, are not in the table; their record is r22_release.rst. R23 built commit 4dd4799 (stage 5_1 as trial E22c, the shift hold target in stage 5_4) from an empty build folder in 232 minutes; probe P23 (the estimate's capacitance scaled on R22's routed databases) and trial E23a (base stages 5_1 to 5_2c with the scaled estimate, on R22's clock-tree database) ran beside it and are not in the table; their record is r23_release.rst. R24 built commit 3c20a19 (the global-route estimate's layer capacitance x1.15, the corrected fast-corner extraction) from an empty build folder in 240 minutes; its record is r24_release.rst. R25 laid out the repaired RTL of commit 0f36122: the first layout stopped at ceded's global route with one overflow, commit 9cb1338 (Metal2 adjustment 0.3) built every stage from an empty build folder, commit 055a1fc rebuilt stage 5_6 onward (buffer runs within 100 um), and make signoff ran on commits 6bbf2e1 and c375592 on that folder; trial G25 (global route alone on ceded's clock-tree database) is not in the table; its record is r25_release.rst.
+extraction, not sign-off. R15's stage times are in its record. R16 and R17 reused the stages before 5_6 by their content keys (base's databases are R15's); their record is r16_r17_release.rst. R19 reused R17's stages and built stage 5_7 onward (base unchanged, R15's database); R18, a clean build stopped after 50 minutes, gave no figure; R20 judged R19's build again and timed out in gate-level simulation; R21 rebuilt stage 5_6 onward on R20's stages; their record is r19_r21_release.rst. R22 built commit 385fa33 from an empty build folder and wrote the databases of R15 and R21; probe P22 (the unchanged stage 5_1 with time stamps) and trials E22a to E22c, copies of stage 5_1 on R21's clock-tree databases that ran beside it and stopped at global route, are not in the table; their record is r22_release.rst. R23 built commit 4dd4799 (stage 5_1 as trial E22c, the shift hold target in stage 5_4) from an empty build folder in 232 minutes; probe P23 (the estimate's capacitance scaled on R22's routed databases) and trial E23a (base stages 5_1 to 5_2c with the scaled estimate, on R22's clock-tree database) ran beside it and are not in the table; their record is r23_release.rst. R24 built commit 3c20a19 (the global-route estimate's layer capacitance x1.15, the corrected fast-corner extraction) from an empty build folder in 240 minutes; its record is r24_release.rst. R25 laid out the repaired RTL of commit 0f36122: the first layout stopped at ceded's global route with one overflow, commit 9cb1338 (Metal2 adjustment 0.3) built every stage from an empty build folder, commit 055a1fc rebuilt stage 5_6 onward (buffer runs within 100 um), and make signoff ran on commits 6bbf2e1 and c375592 on that folder; trial G25 (global route alone on ceded's clock-tree database) is not in the table; its record is r25_release.rst. R26 adds antenna diodes at the SRAM pins (stages 4_2 and 5_8) and the strict antenna check: trial A26 (commit 9ec22e4, Metal2 adjustment 0.3) stopped in ceded's stage 5_1 with one overflow and ran base to the GDS, whose strict antenna check passed; trial D26 (ceded's stage 5_1 with Metal2 at 0.25) is not in the table; commit eae49b2 built both revisions from an empty build folder, signed off on commit 67cca53; its record is r26_release.rst.
 From R12 on every layout stage runs at 7 threads, which the Makefile pins;
 earlier runs used 7 or 8.

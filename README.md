@@ -8,42 +8,44 @@ flat block, `aqm`, in IHP SG13G2 at 116.6 MHz (8.571 ns), delivered in two outli
 
 ![Routed base revision](runs/img/base_routed.png)
 
-*Routed base revision (run R25): four SRAM rows with the corridor in the middle, logic bands between them.*
+*Routed base revision (run R26): four SRAM rows with the corridor in the middle, logic bands between them.*
 
 ## Status
 
-**Release 1.5 (tag `v1.5`, commit c375592): both revisions give SIGNOFF PASS under the release bars, and every own
-check passes, on one build folder that the flow filled from empty, with the repaired RTL (run R25).** The RTL last
-changed at commit 0f36122, which repairs three rules of the interface specification: the round robin keeps the turn of
-an interface whose window is under way (section 3.3), a free-list push no longer waits for a hand-out read, so three
-head drops a window keep the delivery rate (section 3.5), and an age of a drop-next or first-above time counts as
-ahead only from 2^21 - 2^19 units, so the stale flag is set with 16 intervals close to 2^20 units (section 3.6).
-Record: runs/r25_release.rst, figures written by `flow/release_record.py` into runs/r25_excerpts.txt.
+**Release 1.6 (commit 67cca53, run R26): both revisions give SIGNOFF PASS under the release bars from one build folder
+that the flow filled from empty, every own check passes, and the GDS of both revisions passes the strict antenna
+check, whose count includes the metal and gates inside the SRAMs.** Run R26 adds antenna diodes at the SRAM pins
+(stages 4_2 and 5_8, `flow/macro_diodes.tcl`) and the own check `make check-antenna`. The RTL is that of release 1.5
+(last changed at commit 0f36122). Record: runs/r26_release.rst, figures written by `flow/release_record.py` into
+runs/r26_excerpts.txt.
 
-- Layout: `make VARIANT=<revision> views` for both revisions side by side, in a fresh clone with an empty build
-  folder, synthesis once, each stage at 7 threads. Commit 9cb1338 built every stage (95 min); commit 055a1fc, whose
-  stage 5_6 removes buffer runs within 100 um instead of 50 um, rebuilt stage 5_6 onward (16 min). Base's stage 5_6
-  wrote the same database again, so base's later stages stood.
-- Sign-off: `make signoff RELEASE=1` in a fresh clone with that build folder linked, where every layout stage was up
-  to date by its content key and the own checks, the hand-off and both sign-offs ran. On commit 6bbf2e1 (22 min) both
-  revisions passed and `make check-pins` failed in both, since the committed pin-order tables were R15's and the die
-  of the repaired RTL is 8.16 um wider. Commit c375592 writes the tables from R25's databases, and the run on it
-  passed every check (26 min).
-- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R25). Setup +0.116
-  ns at the slow corner; hold at the fast corner +0.046 ns in both modes (the input `reg_wdata[7]` to
-  `u_reg_if.port_wdata[7]`).
-- ceded: `SIGNOFF PASS aqm-ceded: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R25). Setup
-  +0.182 ns at the slow corner, reached by the ECO stages: the repair rounds of stage 5_3 ended at -0.120 ns on one
-  endpoint, behind a run of 50 buffers that the rounds had strung after `u_dequeue.rd2_pkt[0]`; stage 5_6 removed it
-  with five shorter runs (61 buffers, +0.052 ns) and stage 5_7 moved 6 buffers next to their drivers. Hold at the fast
-  corner +0.028 ns in both modes (the input `ret_buf[2]` to `u_free_list.ret_seen_buf[2]`).
-- Delivery rate with three head drops in every window, all four interfaces eligible: 7.978 cycles a delivery with 2.98
-  head drops a delivery (the workload run's three-drop phase; 8.065 cycles and a failing run on the RTL before commit
-  0f36122).
-- runs/signoff.csv is recorded from R25's build folder before the sign-off (`signoff run --record --only` with the
-  checks that give the 16 figures of each revision). signoff/pending is empty.
-- Commits after c375592 change only the README, the records and the documents; every figure here is from R25 unless a
-  row names another run.
+- Layout: `make VARIANT=<revision> views` for both revisions, in a fresh clone of commit eae49b2 with an empty build
+  folder, synthesis once, each stage at 7 threads (ceded from 04:06 UTC, base from 04:35 UTC; base ended at 07:43 UTC,
+  its stage 5_8 taking 4,764 s).
+- Sign-off: not one `make signoff RELEASE=1`, since the base layout ended too late for it. In a fresh clone of commit
+  67cca53 with that build folder linked, each step of `make signoff` ran on its own: `signoff run signoff/aqm.toml -D
+  variant=<revision> --release -j 7` for each revision, `make check-antenna` for each revision, and the other own
+  checks, the hand-off and the damaged-input checks as `flow/signoff.sh` lists them. Every layout stage was up to date
+  by its content key; commits after eae49b2 change no stage input.
+- base: `SIGNOFF PASS aqm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R26). Setup
+  +0.015 ns at the slow corner (`scan_en` to a scan-enable pin), hold +0.003 ns at the fast corner
+  (`read_codel_low[3]` to `u_flow_update.u_codel0.u_macro/B_DIN[3]`): stage 5_8 took base from +0.152 and +0.053 ns
+  in the flow's extraction to +0.041 and +0.003 ns (open item 1).
+- ceded: `SIGNOFF PASS aqm-ceded: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (R26). Setup
+  +0.115 ns at the slow corner, reached by the ECO stages (stage 5_3 ended at -0.067 ns, stage 5_6 at +0.016 ns and
+  stage 5_7 at +0.153 ns); hold +0.053 ns at the fast corner.
+- Antennas, strict copy of the kit's deck on the final GDS (`make check-antenna`, R26): no marker over the limits in
+  either revision, no gate inside an SRAM or on an SRAM output marked; in base 2 nets stand between 200 and 220 (the
+  scan flops `u_flow_update.win_flow_w[1][3]` and `u_enq_front.in_tuple[14]`, 200.1 and 200.3 from Metal2), in ceded
+  2 (`_27192_`, 200.4 from Metal4, and `u_enq_front.in_tuple[27]`, 200.6 from Metal2). A measurement on R25's base
+  GDS with the same copy of the deck, outside the project's runs, found four SRAM inputs over the limit (up to 271 on
+  Metal3).
+- runs/signoff.csv is recorded from R26's build folder (`signoff run --record --only` with the checks that give the
+  16 figures of each revision; base's rows after its sign-off, whose record check compared R25's rows).
+  signoff/pending is empty.
+- Commits after 67cca53 change only the README, the records, the documents and the record script
+  (`flow/release_record.py` also copies the names of the antenna markers); every figure here is from R26 unless a row
+  names another run.
 
 Closed: the specification set (doc/), the reference model and testbench, the RTL at full size, its freeze and the
 repairs of commit 0f36122, each with a testbench phase that fails on the RTL before it (`order`: interface 3 passed
@@ -54,28 +56,36 @@ with every stage repeating exactly at its pinned thread count (base's stage 5_6 
 scan stitching with its shift simulation, a designed clock tree, SRAM capture cells at their pins, port buffers,
 repair on extracted wires in both modes, ECO stages for slew and setup (stage 5_6 removes the buffer runs that the
 repair rounds string, R16, R17, R24 and R25; stage 5_7 moves buffers next to their weak drivers, R19, R21, R24 and
-R25), ceded setup (R19 and R21 to R25), releases 1.1 to 1.5 with both revisions at SIGNOFF PASS (R21 to R25), the
+R25), ceded setup (R19 and R21 to R26), releases 1.1 to 1.6 with both revisions at SIGNOFF PASS (R21 to R26), the
 report of global-route against extracted slack, the outline goals of both revisions, the pin-order tables of both
 revisions and their check, the hand-off folder of each revision with its reading check and a manifest naming a clean
 commit, the integration notes, the own checks, coverage and mutants in CI, routing, DRC and LVS of both revisions, the
-full 862-rule DRC deck on R25's layouts (0 violations in both revisions), runs/signoff.csv from the release build, and
-slew of both revisions.
+full 862-rule DRC deck on R25's layouts (0 violations in both revisions), runs/signoff.csv from the release build,
+slew of both revisions, and antenna diodes at every SRAM input and every gate on an SRAM output with the strict
+antenna check on both revisions' GDS (R26).
 
 Open, in order:
-- Ceded setup needs the ECO stages: the repair rounds of stage 5_3 ended at -0.120 ns (R25; -0.074 ns in R24), and
-  the cause is the repair itself, which strung a run of 50 buffers (5.2 ns) after `u_dequeue.rd2_pkt[0]` over 51.4
-  by 49.1 um, a net whose global route the resizer cannot follow (RSZ-0074 on `_04672_` in stage 5_6). Stages 5_6
-  and 5_7 mend the runs and far buffers after the fact; the repairs that make them are unchanged.
-- Correlation: at the worst 100 endpoints the global-route estimate is within 0.047 ns of extraction on average in
-  base (pessimistic) and 0.065 ns in ceded, but the largest difference is 0.556 ns in ceded, on the endpoint behind
-  the run of 50 buffers, and 7 ceded endpoints differ by more than 0.2 ns (R25 stage 5_2c).
+- Stage 5_8 comes after the timing ECO stages and repairs no timing after its own reroute. In base (R26) it added
+  84 diodes where the repairs had left SRAM pins without one, moved 459 cells and routed 804 nets again in three
+  detailed routes (4,764 s), which took setup at the slow corner from +0.152 to +0.041 ns and hold at the fast corner
+  from +0.053 to +0.003 ns in the flow's extraction (sign-off +0.015 and +0.003 ns). In ceded it added 36 diodes and
+  cost 0.038 ns of setup. Hold at the fast corner in base is therefore +0.003 ns, the thinnest margin of any release.
+- Ceded setup needs the ECO stages: the repair rounds of stage 5_3 ended at -0.067 ns (R26; -0.120 ns in R25), and
+  stages 5_6 and 5_7 mend the buffer runs and far buffers that the repair strings, after the fact (R25: a run of 50
+  buffers after `u_dequeue.rd2_pkt[0]`, RSZ-0074 on `_04672_`); the repairs that make them are unchanged.
+- Correlation: at the worst 100 endpoints the global-route estimate is within 0.000 ns of extraction on average in
+  base and 0.030 ns in ceded, but the largest difference is 0.337 ns in base (26 endpoints over 0.2 ns) and 0.598 ns
+  in ceded (1 endpoint over 0.2 ns) (R26 stage 5_2c).
 - DRC under the release bars runs 590 rules of the deck (the kit's extra rules are left out of a release run of over
-  10,000 cells); the full 862 rules ran clean on R25's layouts in runs of `--only drc`, outside `make signoff`.
+  10,000 cells); the full 862 rules ran clean on R25's layouts in runs of `--only drc`, and were not run on R26's.
   Density and fill are not checked (integration notes, section 10).
-- Hold at the fast corner in ceded is +0.028 ns in both modes, on the input path `ret_buf[2]` to
-  `u_free_list.ret_seen_buf[2]` (R25), below the +0.035 ns that R10 to R24 kept (base +0.046 ns).
-- Clock skew at the slow corner is 0.426 ns in base and 0.410 ns in ceded (R25), within the limit of 0.6 ns and
-  over the 0.4 ns of the plan.
+- Antennas: the strict check lets a metal ratio up to 220 stand against the limit of 200; ceded has 2 nets there
+  (up to 200.6, R26) and base 2 (up to 200.3). Where the rows in front of a dense pin group are full, a diode can
+  stand beyond the 20 um reach of its pin (base R26: 15 diodes up to 29.6 um, in front of `u_flow_update.u_codel3`'s
+  port B); the strict check passed their nets. OpenROAD's `check_antennas` does not see the SRAMs' inside, so only
+  the GDS check covers those pins.
+- Clock skew at the slow corner is 0.405 ns in base and 0.396 ns in ceded (R26), within the limit of 0.6 ns; base
+  is over the 0.4 ns of the plan.
 - Found by probes and by reading the RTL, and not repaired: under hash collisions across interfaces that end a
   window every 5 cycles, arrivals waited 69 cycles in a directed simulation, so one enqueue every 8 cycles is not
   kept in that pattern (the interface specification, section 3.2, states the rate without that condition); a tail
@@ -88,26 +98,27 @@ Open, in order:
   round-robin monitor assumes that
   deliveries and drops reach the ports in pick order; no run checks at its end that every free buffer can still be
   handed out; the model does not follow a flow that waits across a `PRESCALE` change; the mutants bar of 85% is met
-  with 27 of 30 in R25's sign-off and with 26 of 30 in a run of `--only mutants` on the same RTL, in which survivor
-  14 was not proved equivalent.
+  with 27 of 30 in R25's and R26's sign-offs and with 26 of 30 in a run of `--only mutants` on the same RTL, in which
+  survivor 14 was not proved equivalent.
 
 ## Releases
 
-Release 1.5 is tag `v1.5` on commit c375592, the commit of run R25's sign-off.
+Release 1.6 is tag `v1.6` on commit 67cca53, the commit of run R26's sign-off.
 
-- Verdicts under the release bars (`make signoff RELEASE=1`, `signoff run signoff/aqm.toml --release` for each
-  revision into build/signoff/aqm-base and build/signoff/aqm-ceded): base `SIGNOFF PASS`, ceded `SIGNOFF PASS`.
-- Build: the layout of commit 9cb1338 from an empty build folder in a fresh clone (95 min), stages 5_6 to 6_2 again
-  on commit 055a1fc (16 min), then `make signoff RELEASE=1` in a fresh clone of commit c375592 on that folder
-  (26 min); 15 cores, 47 GiB, 7 threads a layout stage; stage times in runs/r25_release.rst. Commits 055a1fc
-  and c375592 differ from 9cb1338 in the testbench, the model, the documents, the pin-order tables, stage 5_6's
-  script and runs/signoff.csv; of these only stage 5_6's script is an input of a layout stage.
+- Verdicts under the release bars (`signoff run signoff/aqm.toml -D variant=<revision> --release -j 7` into
+  build/signoff/aqm-base and build/signoff/aqm-ceded): base `SIGNOFF PASS`, ceded `SIGNOFF PASS`; strict antenna
+  check (`make check-antenna`) PASS on both.
+- Build: the layout of commit eae49b2 from an empty build folder in a fresh clone (ceded 122 min, base 188 min, on
+  15 cores with 7 threads a layout stage; stage times in runs/r26_release.rst), then the steps of `make signoff` one
+  by one in a fresh clone of commit 67cca53 on that folder (sign-offs 19 and 18 min side by side).
+  Commits 036a6ea and 67cca53 differ from eae49b2 in the antenna check's naming of markers and in runs/signoff.csv,
+  neither an input of a layout stage.
 - Tools: those of release 1.1, below.
-- Hand-off views, built by `make signoff` into build/handoff/<revision>/ (sizes in bytes, R25, base / ceded):
-  aqm.gds 70,632,454 / 67,924,950; aqm.lef 54,086 / 53,371; aqm.v 6,007,502 / 6,003,669; aqm_physical.v
-  13,657,424 / 12,792,092; SPEF at slow, typical and fast 54,760,933 to 54,796,559 / 53,390,315 to 53,422,991;
-  Liberty at slow, typical and fast 231,840 to 231,843 each; aqm_func.sdc 123,441 / 124,049; aqm_shift.sdc 123,766 /
-  124,370. Their manifests name commit c375592b0a21664a64262d342a4c3f9b35e316ef with no untracked file.
+- Hand-off views, built by `make VARIANT=<revision> handoff` into build/handoff/<revision>/ with their manifests
+  naming commit 67cca53.
+
+Release 1.5 is tag `v1.5` on commit c375592, the commit of run R25's sign-off: base and ceded `SIGNOFF PASS` under the
+release bars (runs/r25_release.rst).
 
 Release 1.4 is tag `v1.4` on commit 3c20a19, the commit of run R24: base and ceded `SIGNOFF PASS` under the release
 bars from an empty build folder in 240 min, on the RTL before commit 0f36122 (runs/r24_release.rst).
@@ -141,38 +152,39 @@ Release 1.0 is tag `v1.0` on commit db8a6e9 (run R17): base `SIGNOFF PASS`, cede
 
 ## Targets and results
 
-Figures come from run R25 (release 1.5: layout of commits 9cb1338 and 055a1fc from an empty build folder, `make
-signoff RELEASE=1` on commit c375592) where R25 is named, and otherwise from the run named (R11, commit 17c9d9b).
-Records in runs/.
+Figures come from run R26 (release 1.6: layout of commit eae49b2 from an empty build folder, the sign-offs and own
+checks on commit 67cca53) where R26 is named, and otherwise from the run named (R11, commit 17c9d9b). Records in
+runs/.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Standard cells | about 32,000 | 30,191 in the synthesised netlist (47,224 placed in base with buffers, ties, clock tree and antenna cells) | R25 sign-off (size check, final area) |
-| Enqueue rate | 8 cycles or less a packet | 5.165 (sustained phase of the workload run, 0.25 head drops a delivery) | R25 sign-off (`+test=workload`) |
-| Delivery rate, up to 3 head drops a window | 8 cycles or less a packet | 7.978 with 2.98 head drops a delivery (three-drop phase of the workload run, all four interfaces eligible) | R25 sign-off (`+test=workload`) |
-| Delivery latency from `egr_ready` | 8 cycles or less | 6 | R25 sign-off |
-| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R25 sign-off |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches | R25 sign-off |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 20 of 20; survivor 14 equivalent at the ports (R11) | R25 sign-off, R11 |
-| Starting utilisation, ceded core | 48% | 48.00% | R25 own check |
-| Base die | 1.5:1, long side east-west, within the locked bounds | 3037.92 x 2022.30 um (1.502), 6.144 mm2 | R25 (goals passed) |
-| Ceded die | base less 6% of the width, within the locked bounds | 2856.00 x 2022.30 um (strip 181.92 um), 5.776 mm2 | R25 |
-| Placed setup, slow corner, 5% OCV, 0.26 ns | within 5% of the period (-0.43 ns) | -0.130 ns base (`scan_en` to scan-enable pins), 0.000 ns ceded | R25 placement (stage 3_4) |
-| Clock insertion delay, every corner | 3.0 ns | clk 2.194 ns base, 2.147 ns ceded; reg_clk 2.177 and 2.190 ns (slow, extracted) | R25 own check |
-| Clock skew, every corner | 0.6 ns | clk 0.426 ns base, 0.410 ns ceded; reg_clk 0.061 and 0.080 ns (slow) | R25 own check |
-| Setup, `func`, slow corner | no negative slack | base +0.116 ns; ceded +0.182 ns | R25 sign-off |
-| Hold, `func`, slow, typical and fast | no negative slack | base +0.195, +0.108, +0.046 ns; ceded +0.196, +0.102, +0.028 ns | R25 sign-off |
-| Setup, `shift` | no negative slack | base +17.373 ns, ceded +18.693 ns | R25 sign-off |
-| Hold and removal, `shift` | no negative slack | hold base +0.209, +0.108, +0.046 ns; ceded +0.244, +0.102, +0.028 ns; removal base +0.388, +0.223, +0.138 ns; ceded +0.444, +0.230, +0.113 ns (slow, typical, fast) | R25 sign-off |
-| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R25 sign-off |
-| Static IR drop | 3% per rail | base 0.056% on VDD (0.676 mV) and 0.093% on VSS (1.12 mV); ceded 0.053% on VDD (0.638 mV) and 0.053% on VSS (0.637 mV) | R25 sign-off |
-| Power, typical corner, workload run | none set | base 62.22 mW, ceded 61.39 mW, over the whole workload run, fill phases included | R25 sign-off |
-| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R25 sign-off |
-| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run; 862 rules with 0 violations on both revisions' GDS of R25 (DRC-only runs, 2,743 s base, 2,597 s ceded); SRAMs as the kit's black boxes, density not checked | R25 sign-off and DRC-only runs on R25's build |
-| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R25 sign-off |
-| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R25 own check |
-| Run time of `make signoff` | within 5 hours from an empty build folder, 15 cores, 48 GiB | layout 95 min on commit 9cb1338 and 16 min for stages 5_6 to 6_2 on commit 055a1fc, then 26 min for `make signoff RELEASE=1` on the built folder, 137 min in all (240 min in one command from an empty folder in R24) | R25 |
-| Correlation at the worst 100 endpoints | about 0.2 ns | base mean -0.047 ns, largest 0.241 ns, 2 of 100 over 0.2 ns; ceded mean 0.065 ns, largest 0.556 ns, 7 over 0.2 ns (open in ceded) | R25 stage 5_2c |
+| Standard cells | about 32,000 | 30,191 in the synthesised netlist (48,898 placed in base with buffers, ties, clock tree and antenna diodes) | R26 sign-off (size check, final area) |
+| Enqueue rate | 8 cycles or less a packet | 5.165 (sustained phase of the workload run, 0.25 head drops a delivery) | R26 sign-off (`+test=workload`) |
+| Delivery rate, up to 3 head drops a window | 8 cycles or less a packet | 7.978 with 2.98 head drops a delivery (three-drop phase of the workload run, all four interfaces eligible) | R26 sign-off (`+test=workload`) |
+| Delivery latency from `egr_ready` | 8 cycles or less | 6 | R26 sign-off |
+| Testbench, RTL and both netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 (both revisions) | R26 sign-off |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches | R26 sign-off |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 20 of 20; survivor 14 equivalent at the ports (R11) | R26 sign-off, R11 |
+| Starting utilisation, ceded core | 48% | 48.00% | R26 own check |
+| Base die | 1.5:1, long side east-west, within the locked bounds | 3037.92 x 2022.30 um (1.502), 6.144 mm2 | R26 (goals passed) |
+| Ceded die | base less 6% of the width, within the locked bounds | 2856.00 x 2022.30 um (strip 181.92 um), 5.776 mm2 | R26 |
+| Placed setup, slow corner, 5% OCV, 0.26 ns | within 5% of the period (-0.43 ns) | -0.130 ns base (`scan_en` to scan-enable pins), 0.000 ns ceded | R26 placement (stage 3_4) |
+| Clock insertion delay, every corner | 3.0 ns | clk 2.193 ns base, 2.127 ns ceded; reg_clk 2.169 and 2.177 ns (slow, extracted) | R26 own check |
+| Clock skew, every corner | 0.6 ns | clk 0.405 ns base, 0.396 ns ceded; reg_clk 0.060 and 0.084 ns (slow) | R26 own check |
+| Setup, `func`, slow corner | no negative slack | base +0.015 ns; ceded +0.115 ns | R26 sign-off |
+| Hold, `func`, slow, typical and fast | no negative slack | base +0.101, +0.036, +0.003 ns; ceded +0.178, +0.106, +0.053 ns | R26 sign-off |
+| Setup, `shift` | no negative slack | base +18.136 ns, ceded +18.461 ns | R26 sign-off |
+| Hold and removal, `shift` | no negative slack | hold base +0.233, +0.119, +0.052 ns; ceded +0.239, +0.120, +0.054 ns; removal base +0.365, +0.203, +0.122 ns; ceded +0.502, +0.262, +0.131 ns (slow, typical, fast) | R26 sign-off |
+| Slew and capacitance | Liberty and SDC limits | base met (19 of 19); ceded met (19 of 19) | R26 sign-off |
+| Static IR drop | 3% per rail | base 0.044% on VDD (0.529 mV) and 0.093% on VSS (1.12 mV); ceded 0.053% on VDD (0.637 mV) and 0.055% on VSS (0.659 mV) | R26 sign-off |
+| Power, typical corner, workload run | none set | base 62.31 mW, ceded 61.40 mW, over the whole workload run, fill phases included | R26 sign-off |
+| Routing | no violation, open or short | base and ceded: 0 violations, 0 opens, 0 shorts | R26 sign-off |
+| Antennas | none over the kit's ratios | `signoff`'s antenna check: 0 nets in both; GDS with the strict copy of the kit's deck, SRAM metal and gates included: no marker over 220; base 2 nets at 200.1 and 200.3 stand, ceded 2 nets at 200.4 and 200.6 | R26 sign-off and own check |
+| DRC | clean, no waiver | base and ceded 0 violations, 3 of 3 items, over the 590 rules of a release run; the 862 rules ran with 0 violations on R25's GDS (DRC-only runs), not on R26's; SRAMs as the kit's black boxes, density not checked | R26 sign-off, R25 DRC-only runs |
+| LVS | clean | base clean, 11 of 11 items (SRAMs as the kit's black boxes); ceded clean, 11 of 11 items | R26 sign-off |
+| Scan | 8 chains of balanced length | 723, 723 and 6 x 722 flops; shift simulation passed on both final netlists | R26 own check |
+| Run time of `make signoff` | within 5 hours from an empty build folder, 15 cores, 48 GiB | layout 188 min (base, its stage 5_8 79 min) beside ceded's 122 min, then 19 min for the two sign-offs side by side and 23 min for the antenna checks; not run as one command (240 min in one command from an empty folder in R24) | R26 |
+| Correlation at the worst 100 endpoints | about 0.2 ns | base mean -0.000 ns, largest 0.337 ns, 26 of 100 over 0.2 ns; ceded mean 0.030 ns, largest 0.598 ns, 1 over 0.2 ns (open) | R26 stage 5_2c |
 
 ## Own checks
 
@@ -180,13 +192,14 @@ These scripts cover what the `signoff` command does not measure. Each has been s
 
 | Check | Command | Result | Damaged input that failed it |
 |---|---|---|---|
-| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R25) | `make xcheck-bad` (`buf_valid` without reset) |
-| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R25) | `make scan-sim-bad` (two flops of a chain swapped) |
-| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R25) | `make check-clock-bad` (six delay cells ahead of one flop) |
-| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R25) | an `enq_valid` pin moved into the strip (R03) |
-| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R25); 16 macros, 316 pins, 85 east pins moved in by the strip | `make check-revision-bad` (one east pin moved 0.42 um) |
-| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each, on the tables written from R25's databases (failed on R15's tables in R25's first sign-off run) | `make check-pins-bad` (two east pins swapped) |
-| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R25); model against routed within 0.032 ns at every corner without derates (R25) | `make check-handoff-bad` (a Liberty model cut in half) |
+| Four-state simulation, no unknown control output after reset | `make xcheck` | passed on the RTL and the synthesised netlist (R26) | `make xcheck-bad` (`buf_valid` without reset) |
+| Scan shift through every chain, no SRAM enabled in shift | `make scan-sim` | passed on both final netlists, 8 chains (R26) | `make scan-sim-bad` (two flops of a chain swapped) |
+| Insertion delay and skew, every corner, extracted | `make check-clock` | passed on both revisions, figures above (R26) | `make check-clock-bad` (six delay cells ahead of one flop) |
+| Utilisation, keep-outs, pin sides and the strip, orientation, chains, layers | `make check-floorplan` | passed on both revisions (R26) | an `enq_valid` pin moved into the strip (R03) |
+| Ceded revision against base: macros and pins kept, east pins moved in | `make check-revision` | passed (R26); 16 macros, 316 pins, 85 east pins moved in by the strip | `make check-revision-bad` (one east pin moved 0.42 um) |
+| Committed pin-order tables against the routed databases | `make check-pins` | passed on both revisions, 316 pins each, on the tables written from R25's databases (R26's die is R25's) | `make check-pins-bad` (two east pins swapped) |
+| Hand-off views read back, model against routed port paths | `make check-handoff` | passed on both revisions (R26) | `make check-handoff-bad` (a Liberty model cut in half) |
+| Antenna ratios in the GDS with a copy of the kit's deck that counts a diode or driver only from the metal that joins it, SRAM metal and gates included; each marker named from the database | `make check-antenna` | passed on both revisions (R26): no marker over 220; ceded 2 nets up to 200.6 stand, base 2 nets up to 200.3 stand; 17 to 23 min a revision, on one core | `make check-antenna-bad` (three inverters with 400 um input wires: it must fail on the two that no diode joins by Metal2, and only on them) |
 
 ## Layout of the repository
 
@@ -195,7 +208,7 @@ These scripts cover what the `signoff` command does not measure. Each has been s
 | rtl/ | SystemVerilog, one module a file, top `aqm` |
 | model/ | reference model of the specification |
 | tb/ | self-checking testbench, twelve runs |
-| tests/ | test inputs, and the own checks (xcheck, scan, clock, revision, pins, hand-off) |
+| tests/ | test inputs, and the own checks (xcheck, scan, clock, revision, pins, hand-off, antenna) |
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | Yosys and OpenROAD scripts, one a stage, and their settings |
 | signoff/ | sign-off configuration, locked limits, supply feed points, pending items |
@@ -211,11 +224,12 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement of `base` with the floorplan check, and `signoff run --early` on the placed database |
 | `make VARIANT=base views` | synthesis to GDS and the hand-off views (`VARIANT=ceded` for the other outline) |
-| `make signoff` | synthesis once, both revisions side by side; each revision's sign-off in the background as soon as its layout ends, with its own checks and hand-off meanwhile |
+| `make signoff` | synthesis once, both revisions side by side; each revision's sign-off and strict antenna check in the background as soon as its layout ends, with its own checks and hand-off meanwhile |
+| `make VARIANT=base check-antenna` | the strict antenna check of the final GDS (tests/antenna), markers named from the final database |
 | `make VARIANT=base handoff` | the hand-off folder build/handoff/base/ with its manifest (`check-handoff` reads it back) |
 | `signoff run signoff/aqm.toml` | the whole sign-off of `base` (`-D variant=ceded` for the other outline) |
-| `flow/release_record.py BUILD RUN COMMIT LOG [START]` | writes the figures of a `make signoff` run from its build folder and output (runs/r25_excerpts.txt) |
-| `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 to R25 |
+| `flow/release_record.py BUILD RUN COMMIT LOG [START]` | writes the figures of a `make signoff` run from its build folder and output, the strict antenna check's included (runs/r26_excerpts.txt) |
+| `make signoff RELEASE=1` | the same, with the sign-offs under the release bars (`signoff run --release`), as in R16 to R25 (R26 ran its steps one by one) |
 | `openroad -python -exit flow/probe_pin_wires.py DB` | a probe, not a sign-off check: lists signal pins of a routed database without a wire of their own net |
 | `openroad -no_init -exit flow/probe_estimate_scale.tcl` | a probe, not a sign-off check: global-route estimate against extraction at the worst 100 endpoints of a routed database, with the estimate's R and C scaled (probe P23; usage in its header) |
 | `flow/probe_spef_ratio.py EXTRACTED.spef ESTIMATED.spef` | a probe: extracted over estimated capacitance and resistance, net by net, by net size (probe P23); any two SPEF files of one database, first over second |
