@@ -71,9 +71,10 @@ stage 4_2 had put 80 diodes, and the cells there went from 95 to 161 for
 this stage 4_2 database with Metal2 at 0.25: the route after the first
 repair ended clean after 9 rounds. Commit eae49b2 sets 0.25.
 
-Base ran to the GDS. Its stage 5_8 found 67 SRAM inputs and one gate without
-protection after the repairs (hold and slew buffers had taken 35 diodes' pins
-onto new nets) and added 68 diodes, 10 of them 20.9 to 29.4 um from their
+Base ran to the GDS; its stages from 5_4 on ran after the settings file
+had taken eae49b2's Metal2 adjustment, which only stage 5_1 reads. Its stage 5_8 found 67 SRAM inputs and one gate without
+protection after the repairs (35 fewer inputs had a diode within 20 um than
+after stage 4_2) and added 68 diodes, 10 of them 20.9 to 29.4 um from their
 pins in front of ``u_flow_update.u_codel3``'s port B, and routed 607 nets
 again (0 violations, 0 antenna nets in OpenROAD's check). Extracted at the
 slow corner: setup +0.113 ns, hold at the fast corner +0.037 ns. The strict
