@@ -61,8 +61,8 @@ report of global-route against extracted slack, the outline goals of both revisi
 revisions and their check, the hand-off folder of each revision with its reading check and a manifest naming a clean
 commit, the integration notes, the own checks, coverage and mutants in CI, routing, DRC and LVS of both revisions, the
 full 862-rule DRC deck on R25's layouts (0 violations in both revisions), runs/signoff.csv from the release build,
-slew of both revisions, and antenna diodes at every SRAM input and every gate on an SRAM output with the strict
-antenna check on both revisions' GDS (R26).
+slew of both revisions, and antenna diodes at every SRAM input that has no tie cell or driver within 20 um of its
+pin and at every gate on an SRAM output, with the strict antenna check on both revisions' GDS (R26).
 
 Open, in order:
 - Stage 5_8 comes after the timing ECO stages and repairs no timing after its own reroute. In base (R26) it added
